@@ -1,0 +1,32 @@
+# Lane partition of Amethyst-STR, as the specification fixes it.
+kind = "block"
+kit = "asap7"
+cells = 48000                     # twice the planned 24,000
+
+[limits]
+ir_drop_pct = 1.0                 # the lane's share of 3% per rail; the top takes 2%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_delay_ns = 0.96               # crossings and asynchronous inputs, one core period
+
+[[timing.clock]]
+name = ["core_clk", "adc*_clk"]
+modes = ["func"]
+period_ns = 0.96
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
