@@ -20,6 +20,20 @@ package str_pkg;
   localparam int CTL_FIRST  = 2;
   localparam int CTL_ERR_EN = 3;
 
+  // interpolator window W[-1] to W[26], positions and fractional delay
+  localparam int WINDOW_SAMPLES = 28;
+  localparam int POSITION_BITS  = 19;
+  localparam int MU_BITS        = 8;
+
+  // clamp of the tap offset idx - 2n of interpolator n
+  function automatic int tap_offset_low(int symbol);
+    return (symbol == 0) ? 0 : -1;
+  endfunction
+
+  function automatic int tap_offset_high(int symbol);
+    return (symbol == SYMBOLS_MAX - 1) ? 0 : 2;
+  endfunction
+
   // lane pipeline, edges after the input registers
   localparam int LANE_SYM_LATENCY = 10;
   localparam int LANE_TED_LATENCY = 11;
