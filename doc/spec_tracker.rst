@@ -214,7 +214,7 @@ in flight are dropped by the tags.
 Registers
 ---------
 
-The tracker's registers sit in the top node at ring addresses 0x40 to 0x4E. The ring's access to the ONU table goes through the top's indirect registers ``TBL_ONU``, ``TBL_DATA0`` to ``TBL_DATA3`` and ``TBL_CMD`` (0x08 to 0x0D), which drive the tracker's ``tbl_*`` port. Multi-byte registers are little
+The tracker's registers sit in the top node at ring addresses 0x40 to 0x55. Multi-byte registers are little
 endian (low byte at the lower address). All are reset by the core reset.
 
 =======  =============  =====  ========  ===============================================================
@@ -227,6 +227,9 @@ address  name           width  reset     meaning and unit
 0x49     START_VAR      16     0x1555    start-phase variance of the correlator, samples^2 times 2^16
 0x4B     DEFAULT_VAR    16     0x129C    variance code for an ONU never written (about +-100 ppm)
 0x4D     MIN_BURST      16     0x0100    minimum burst length for write-back, core clocks
+0x50     TBL_ADDR       8      0x00      table entry (ONU ID) for a ring access
+0x51     TBL_DATA       32     0         write data, and after a read the entry read
+0x55     TBL_CMD        8      0x00      writing bit 0 = 1 starts a write, 0 a read; bit 7 reads as busy
 =======  =============  =====  ========  ===============================================================
 
 The default TED gain fits a detector sum of about 2,980 units per sample (for example 62 units per sample
