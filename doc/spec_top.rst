@@ -228,7 +228,7 @@ the lane pins in the same cycle.
      - ``lookup_req`` pulse with ``lookup_onu``
    * - ``F + 59``
      - ``trk_ctl.gate`` rises on all four lanes (lead of 4 clocks)
-   * - ``F + 62``
+   * - ``F + 61``
      - ``burst_load`` pulse with ``seed_phase``, ``burst_active`` rises (high up to ``L + 64``)
    * - ``F + 63``
      - word ``F`` on ``dly_data``, ``trk_ctl.valid`` and ``trk_ctl.first`` high, first broadcast word

@@ -303,8 +303,8 @@ module str_burst_ctl (
       head_busy    <= 1'b0;
     end else begin
       lookup_req   <= replay[53] & ~replay[54];
-      burst_load   <= replay[61] & ~replay[62];
-      burst_active <= replay[61] | replay[62] | valid_now;
+      burst_load   <= replay[60] & ~replay[61];
+      burst_active <= replay[60] | replay[61] | replay[62] | valid_now;
       burst_close  <= valid_now & ~replay[62];
       gate_now     <= replay[58] | (lag_count != 5'd0);
 

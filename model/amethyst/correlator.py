@@ -227,7 +227,7 @@ def replay_events(first_word, last_word):
     return {
         "lookup_req": first_word + 54,
         "gate_rise": first_word + 59,
-        "burst_load": first_word + 62,
+        "burst_load": first_word + 61,
         "first_valid": first_word + 63,
         "last_valid": last_word + 63,
         "burst_close": last_word + 64,
