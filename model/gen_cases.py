@@ -43,8 +43,8 @@ RING_ACCESS_CLOCKS = 250
 CORR_THR = 0x00
 WIN_HALF = 0x02
 UNASSIGNED = 0x07
-TBL_DATA0 = 0x09
-TBL_CMD = 0x0D
+TBL_DATA0 = 0x51
+TBL_CMD = 0x55
 LANE_STATE = 0x10
 LANE_SKEW = 0x11
 TED_GAIN = 0x40
@@ -314,12 +314,12 @@ def case_ring():
     line.add(0x0E, 60, 50)
     line.add(0xB0, line.next_start(), 600, -15.0)
 
-    # ONU 0 (the reset value of TBL_ONU) at +100 ppm: drift (step - 2) * 2^22 and a small variance code
+    # ONU 0 (the reset value of TBL_ADDR) at +100 ppm: drift (step - 2) * 2^22 and a small variance code
     seeded_onu = 0x00
     drift = round(-2.0 * 100e-6 / (1 + 100e-6) * (1 << 22)) & 0xFFFF
     entry_word = (drift << 16) | (20 << 11) | 0x100
     ops = [RingOp(60, 0, "w", TBL_DATA0 + i, (entry_word >> (8 * i)) & 0xFF) for i in range(4)]
-    ops.append(RingOp(60, 0, "w", TBL_CMD, 0x02, 0x00))
+    ops.append(RingOp(60, 0, "w", TBL_CMD, 0x01, 0x00))
     case.table_writes.append((len(ops), seeded_onu, entry_word))
 
     # reset values, read-only and unassigned addresses, lane scratch registers
@@ -523,7 +523,7 @@ def build_ring_readback(case, result):
     word, onu = case.readback
     model = result.models[-1][1]
     value = model.table[onu]
-    case.ring.append(RingOp(word, 0, "w", TBL_CMD, 0x01, 0x00))
+    case.ring.append(RingOp(word, 0, "w", TBL_CMD, 0x00, 0x00))
     case.ring += [RingOp(word, 0, "r", TBL_DATA0 + i, (value >> (8 * i)) & 0xFF) for i in range(4)]
 
 

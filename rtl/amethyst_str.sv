@@ -428,6 +428,7 @@ module amethyst_str (
   logic [7:0] reg_addr;
   logic [7:0] reg_wdata;
   logic [7:0] reg_rdata;
+  logic       reg_ready;
 
   str_ring_node u_ring_node (
     .ring_clk       (ring_clk),
@@ -444,7 +445,7 @@ module amethyst_str (
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
     .reg_rdata      (reg_rdata),
-    .reg_ready      (1'b1)
+    .reg_ready      (reg_ready)
   );
 
   str_top_regs u_top_regs (
@@ -455,6 +456,7 @@ module amethyst_str (
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
     .reg_rdata        (reg_rdata),
+    .reg_ready        (reg_ready),
     .corr_thr         (corr_thr),
     .lane_thr         (lane_thr),
     .win_half         (win_half),

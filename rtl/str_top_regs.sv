@@ -9,6 +9,7 @@ module str_top_regs (
   input  logic [7:0]      reg_addr,
   input  logic [7:0]      reg_wdata,
   output logic [7:0]      reg_rdata,
+  output logic            reg_ready,
 
   // burst search
   output logic [7:0]      corr_thr,
@@ -130,6 +131,10 @@ module str_top_regs (
       end
     end
   end
+
+  // A table command is answered once its access has ended, so the response and a following read of
+  // TBL_DATA see the finished access.
+  assign reg_ready = ~table_busy;
 
   // status counters
   always_ff @(posedge clk) begin
