@@ -632,7 +632,9 @@ The ring reaches the ONU table through ``TBL_ADDR``, ``TBL_DATA`` and ``TBL_CMD`
 tracker's table request. A write to ``TBL_CMD`` starts an access, and bit 7 of ``TBL_CMD`` reads as
 busy while it is in progress. A write to ``TBL_CMD`` while the busy bit is set is ignored. When the
 access ends, ``TBL_DATA`` takes the entry read, or the written word for a write. A read of an entry
-whose valid bit is clear returns 0.
+whose valid bit is clear returns 0. The ring response to a ``TBL_CMD`` write is sent only when the
+access has ended, so it reads 0x00 and a following read of ``TBL_DATA`` finds the result. Bit 0 of the
+written value selects a write (1) or a read (0), and the other bits are ignored.
 
 ONU table
 ~~~~~~~~~
