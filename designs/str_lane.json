@@ -1,0 +1,96 @@
+{
+  "top": "str_lane",
+  "files": [
+    "rtl/str_pkg.sv",
+    "rtl/str_sync.sv",
+    "rtl/str_reset_sync.sv",
+    "rtl/str_clock_gate.sv",
+    "rtl/str_lane_fifo.sv",
+    "rtl/str_index_mu.sv",
+    "rtl/str_farrow.sv",
+    "rtl/str_mm_detector.sv",
+    "rtl/str_interp_bank.sv",
+    "rtl/str_ring_node.sv",
+    "rtl/str_lane_regs.sv",
+    "rtl/str_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.96,
+      "target_ns": 0.96
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 0.96,
+      "target_ns": 0.96
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "adc_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "amethyst_str_tb",
+    "files": [
+      "rtl/str_regfile_64x64.sv",
+      "rtl/str_table_256x32.sv",
+      "rtl/str_desc_queue.sv",
+      "rtl/str_correlator.sv",
+      "rtl/str_burst_ctl.sv",
+      "rtl/str_delay_line.sv",
+      "rtl/str_riccati.sv",
+      "rtl/str_onu_table.sv",
+      "rtl/str_tracker.sv",
+      "rtl/str_top_regs.sv",
+      "rtl/amethyst_str.sv",
+      "tb/amethyst_str_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/str_lane/config.mk",
+    "sdc": [
+      "constraints/str_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,107 @@
+# Setup and hold repair at SS and FF, in one mode a session
+# MODE=func repairs setup and hold from 5_1_cts.odb. MODE=scan then repairs hold of the shift
+# paths on that result, since func holds scan_en at 0 and leaves them untimed. OpenSTA
+# crashes on two modes in one session once an input delay has a reference pin.
+set design $::env(DESIGN)
+set mode $::env(MODE)
+set build build/flow_$design
+set platform /opt/orfs/flow/platforms/asap7
+suppress_message STA 1212
+suppress_message STA 1111
+read_db [expr {$mode eq "func" ? "$build/5_1_cts.odb" : "$build/5_2_repair.odb"}]
+
+# corners
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  if {$design eq "amethyst_str"} {
+    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
+    read_liberty -corner $corner build/flow_str_lane/views/str_lane_$corner.lib
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$design.$mode.sdc
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set top_layer [expr {$design eq "str_lane" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# cell set
+# The platform's *xp* pattern bars the HB delay cells too. We free the RVT ones for hold, which
+# give the most delay for their area.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+
+estimate_parasitics -placement
+
+if {$mode eq "func"} {
+  # port buffers and electrical repair
+  # buffer_ports and repair_design pass over scan_en, which this mode holds constant, so its
+  # 4,900 loads would keep one unbuffered net. The case is lifted while its tree is built.
+  buffer_ports -inputs
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+
+  # setup
+  # The margin covers the step from placement estimates to routed parasitics.
+  repair_timing -setup -setup_margin 15 -repair_tns 100
+
+  # threshold voltage
+  # Synthesis leaves about 43% of the cells in SLVT, against at most 28%. Cells with slack
+  # to spare go back to higher thresholds and smaller drives, within the setup margin.
+  repair_timing -recover_power 100 -setup_margin 15
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# hold
+# The margin covers TT, which is not repaired here, and the lane's hold inside the top's flat timing.
+repair_timing -hold -hold_margin 10
+detailed_placement
+estimate_parasitics -placement
+
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 15 -repair_tns 100
+  detailed_placement
+  estimate_parasitics -placement
+}
+check_placement -verbose
+
+# report
+foreach corner {SS FF} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -group_path_count 3 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -format end
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+report_design_area
+
+# cell classes
+set hold_area 0.0
+set flavour_count {R 0 L 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+    dict incr flavour_count $flavour
+  }
+  if {[string match HB* [$master getName]]} {
+    set hold_area [expr {$hold_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+puts [format "cells by flavour: %s, HB delay cells %.1f um2" $flavour_count $hold_area]
+
+write_db $build/5_2_repair.odb
