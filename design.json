@@ -43,7 +43,7 @@
     {"port": "ring_rst_n", "active": "low", "sync": false}
   ],
   "bench": {"top": "amethyst_str_tb", "files": ["tb/amethyst_str_tb.sv"], "inc": [], "data": ["tests/cases"],
-            "seconds": 40,
+            "seconds": 10,
             "plusargs": ["+test=workload", "+test=phases", "+test=ppm", "+test=reset_core", "+test=reset_adc",
                          "+test=reset_ring", "+test=reset_all +seed=1", "+test=reset_all +seed=2",
                          "+test=back_to_back", "+test=close_windows", "+test=replay", "+test=ring"]},

@@ -36,6 +36,9 @@ CLEAR_AFTER_RESET = 200
 OUTPUT_LAG = 75
 DRAIN = 160
 
+# short bursts added to close_windows, so that the 8-bit BURST_COUNT passes 64
+TRAIN_BURSTS = 60
+
 # ring accesses take about 24 ring clocks, 250 core clocks, each
 RING_ACCESS_CLOCKS = 250
 
@@ -43,14 +46,21 @@ RING_ACCESS_CLOCKS = 250
 CORR_THR = 0x00
 WIN_HALF = 0x02
 UNASSIGNED = 0x07
+TBL_ADDR = 0x50
 TBL_DATA0 = 0x51
 TBL_CMD = 0x55
 LANE_STATE = 0x10
 LANE_SKEW = 0x11
+ALIGN_COUNT = 0x13
+MISS_COUNT = 0x14
+LAST_PEAK_VALUE = 0x15
+LAST_PEAK_SAMPLE = 0x16
+DESC_LEVEL = 0x17
 TED_GAIN = 0x40
 
 # lane registers
 LANE_ID = 0x00
+LANE_STATUS = 0x01
 START_COUNT = 0x02
 LANE_SCRATCH = 0x03
 LANE_UNASSIGNED = 0x20
@@ -58,6 +68,38 @@ LANE_UNASSIGNED = 0x20
 ALL_ALIGNED = 0xAA
 RESET_REGS = corr.Registers()
 RESET_CONFIG = tracker.Config()
+
+# writable top registers and their reset values, one byte each
+WRITABLE = {
+    0x00: RESET_REGS.corr_thr,
+    0x01: RESET_REGS.lane_thr,
+    0x02: RESET_REGS.win_half,
+    0x03: RESET_REGS.sq_thr,
+    0x04: RESET_REGS.min_len,
+    0x05: RESET_REGS.max_len & 0xFF,
+    0x06: RESET_REGS.max_len >> 8,
+    0x40: RESET_CONFIG.ted_gain & 0xFF,
+    0x41: RESET_CONFIG.ted_gain >> 8,
+    0x42: RESET_CONFIG.meas_noise & 0xFF,
+    0x43: (RESET_CONFIG.meas_noise >> 8) & 0xFF,
+    0x44: RESET_CONFIG.meas_noise >> 16,
+    0x45: RESET_CONFIG.phase_noise & 0xFF,
+    0x46: RESET_CONFIG.phase_noise >> 8,
+    0x47: RESET_CONFIG.drift_noise & 0xFF,
+    0x48: RESET_CONFIG.drift_noise >> 8,
+    0x49: RESET_CONFIG.start_var & 0xFF,
+    0x4A: RESET_CONFIG.start_var >> 8,
+    0x4B: RESET_CONFIG.default_var & 0xFF,
+    0x4C: RESET_CONFIG.default_var >> 8,
+    0x4D: RESET_CONFIG.min_burst & 0xFF,
+    0x4E: RESET_CONFIG.min_burst >> 8,
+    0x50: 0x00,
+}
+
+# The peak registers of a burst are read 40 words after its start word. Both reads are over
+# about 560 words later, before the next burst's search can move them.
+PEAK_READ_AFTER = 40
+PEAK_READ_GAP = 450
 
 
 @dataclass
@@ -69,6 +111,8 @@ class Entry:
     ppm: float = 0.0
     amplitude: float = 12.0
     present: bool = True
+    gains: tuple = None
+    late: int = 0
 
     @property
     def start(self):
@@ -80,6 +124,8 @@ class Entry:
 
     def burst(self, rng):
         gains = tuple(float(g) for g in rng.uniform(0.85, 1.15, size=channel.LANES))
+        if self.gains is not None:
+            gains = self.gains
         return channel.Burst(self.onu, self.start_word, self.offset, self.words * 12, self.ppm, self.amplitude,
                              gains)
 
@@ -115,6 +161,7 @@ class Case:
     note: str = ""
     readback: tuple = None
     preamble: object = None
+    peak_reads: bool = False
 
     def scenario(self):
         rng = np.random.default_rng(self.seed + 7919)
@@ -129,12 +176,12 @@ class Timeline:
         self.case = case
         self.rng = np.random.default_rng(case.seed + 104729)
 
-    def add(self, onu, start_word, words, ppm=0.0, offset=None, amplitude=None, present=True):
+    def add(self, onu, start_word, words, ppm=0.0, offset=None, amplitude=None, present=True, gains=None, late=0):
         if offset is None:
             offset = float(self.rng.uniform(2.0, 21.0))
         if amplitude is None:
             amplitude = float(self.rng.uniform(10.0, 15.0))
-        entry = Entry(onu, int(start_word), offset, int(words), ppm, amplitude, present)
+        entry = Entry(onu, int(start_word), offset, int(words), ppm, amplitude, present, gains, int(late))
         self.case.entries.append(entry)
         return entry
 
@@ -185,12 +232,16 @@ def case_workload():
 
 
 def case_phases():
-    case = Case("phases", 12, 3600, phases=(20, 480, 940, 250), delays=(0, 0, 0, 1),
-                note="lane clocks near 0, 0.5 and 1 cycle, lane 3 one word late")
+    case = Case("phases", 12, 3600, phases=(20, 480, 940, 250), delays=(1, 1, 0, 2),
+                note="lane clocks near 0, 0.5 and 1 cycle, lane 2 one word early and lane 3 one word late, "
+                     "converter gains 25% apart")
     line = Timeline(case)
     line.add(0x02, 60, 50)
-    for onu, ppm in ((0x20, 15.0), (0x21, -30.0), (0x22, 55.0)):
-        line.add(onu, line.next_start(), 1000, ppm)
+
+    # YI and YQ gains far apart, so a squelch that takes one lane's magnitudes for the other's is a word off
+    gains = (1.1, 0.9, 1.25, 0.75)
+    for onu, ppm, amplitude in ((0x20, 15.0, 8.0), (0x21, -30.0, 9.0), (0x22, 55.0, 10.0)):
+        line.add(onu, line.next_start(), 1000, ppm, amplitude=amplitude, gains=gains)
     case.ring = [
         RingOp(1500, 0, "r", LANE_STATE, ALL_ALIGNED),
         RingOp(1500, 0, "rx", LANE_SKEW, 0x00),
@@ -219,8 +270,9 @@ def case_back_to_back():
 
 
 def case_close_windows():
-    case = Case("close_windows", 15, 2600, phases=(500, 700, 900, 100),
-                note="short bursts with the next window opening at once, and a miss followed closely")
+    case = Case("close_windows", 15, 7400, phases=(500, 700, 900, 100),
+                note="short bursts with the next window opening at once, a miss followed closely, "
+                     "a burst announced 80 words late, and a train of short bursts past 64 in BURST_COUNT")
     line = Timeline(case)
     line.add(0x05, 60, 50)
     line.add(0x50, line.next_start(), 400, 20.0)
@@ -237,18 +289,34 @@ def case_close_windows():
     regs = corr.Registers()
     line.add(0x56, miss + regs.win_half + corr.TAKE_AFTER_MISS + 24, 300, 10.0, offset=4.0)
     line.add(0x57, line.next_start(), 300, -10.0)
+
+    # The preamble falls in the search lead, before the window opens, and must not be taken.
+    late = 80
+    line.add(0x58, line.next_start(), 60, 25.0, late=late)
+    line.add(0x59, line.next_start(late + 100), 200, -25.0)
+
+    # short bursts of eight ONUs in turn at the minimum gap
+    for i in range(TRAIN_BURSTS):
+        line.add(0xC0 + i % 8, line.next_start(), 30, float(line.rng.uniform(-60.0, 60.0)))
     return case
 
 
 def case_replay():
-    case = Case("replay", 16, 2400, phases=(50, 250, 450, 650),
-                note="preambles at samples 0, 1, 22 and 23 of a word, start errors up to half a sample")
+    case = Case("replay", 16, 8800, phases=(50, 250, 450, 650), peak_reads=True,
+                note="preambles at samples 0, 1, 7, 10, 22 and 23 of a word, start errors up to half a sample, "
+                     "symbol 13 of lane 0 inverted, peak value and sample read back after each burst")
+
+    # With one preamble symbol wrong the peaks are 127, so the read-back counts are not saturated.
+    preamble = corr.preamble_symbols()
+    preamble[0, 13] = -preamble[0, 13]
+    case.preamble = preamble
+
     line = Timeline(case)
     line.add(0x06, 60, 50)
-    offsets = (0.0, 0.5, 1.0, 1.49, 22.0, 22.51, 23.0, 23.5, 23.75, 0.25, 1.75, 22.25)
+    offsets = (0.0, 0.5, 1.0, 1.49, 22.0, 22.51, 23.0, 23.5, 23.75, 0.25, 1.75, 22.25, 7.0, 10.0)
     for i, offset in enumerate(offsets):
         ppm = float(line.rng.uniform(-60.0, 60.0))
-        line.add(0x60 + i, line.next_start(3), 130, ppm, offset=offset)
+        line.add(0x60 + i, line.next_start(PEAK_READ_GAP), 130, ppm, offset=offset)
     return case
 
 
@@ -338,7 +406,7 @@ def case_ring():
     ]
     case.ring = ops
 
-    # the seeded ONU long after the table write, then its written-back entry
+    # the seeded ONU long after the table write, then its written-back entry and the register sweep
     line.add(seeded_onu, max(line.next_start(), 3000), 700, 100.0)
     case.readback = (line.output_end() + 40, seeded_onu)
     return case
@@ -391,7 +459,7 @@ def lane_plans(case, segment, offset):
 def descriptors(entries, offset, shift=0, early=False):
     out = []
     for entry in entries:
-        tag = entry.start_word + offset
+        tag = entry.start_word + entry.late + offset
         centre = 16 * ((tag + 8 + shift) >> 4)
         ready = max(0, tag - (DESC_LEAD_MAX if early else DESC_LEAD))
         out.append(system.Descriptor(entry.onu, centre, ready))
@@ -438,11 +506,13 @@ def check_margins(case, stream, segment, reference):
 
 def check_detections(case, segment, model, offset):
     """Every burst sent is found at its own preamble, and a descriptor without a burst finds nothing."""
+    # The four-lane peak follows the delay that most lanes share.
+    offset += max(case.delays, key=case.delays.count)
     problems = []
     for entry, burst in zip(segment.entries, model.bursts):
-        if not entry.present:
+        if not entry.present or entry.late:
             if burst.detection is not None:
-                problems.append(f"descriptor of ONU {entry.onu:02x} without a burst detects one")
+                problems.append(f"descriptor of ONU {entry.onu:02x} without a burst in its window detects one")
             continue
         if burst.detection is None:
             problems.append(f"burst of ONU {entry.onu:02x} at word {entry.start_word} is missed")
@@ -493,7 +563,7 @@ def write_case(result, directory):
         (directory / f"adc{lane}.hex").write_text("\n".join(channel.word_lines(result.stream, lane)) + "\n")
         lines = [word_line(word) for burst in result.bursts for word in burst.words[lane]]
         (directory / f"expect{lane}.hex").write_text("".join(line + "\n" for line in lines))
-    desc = [f"{entry.onu:02x}{entry.start_word:06x}" for entry in case.entries]
+    desc = [f"{entry.onu:02x}{entry.start_word + entry.late:06x}" for entry in case.entries]
     (directory / "desc.hex").write_text("".join(line + "\n" for line in desc))
 
     lines = [HEADER, f"# {case.note}", f"words {case.words}"]
@@ -509,8 +579,9 @@ def write_case(result, directory):
         else:
             lines.append(f"burst {index} " + " ".join(str(count) for count in counts))
         kind = "forwarded" if burst.forwarded else ("alignment" if burst.detection else "miss")
-        lines.append(f"# burst {index}: onu {entry.onu:02x}, start {entry.start_word} + {entry.offset:.2f} samples, "
-                     f"{entry.ppm:+.0f} ppm, {kind}")
+        announced = f", announced at {entry.start_word + entry.late}" if entry.late else ""
+        lines.append(f"# burst {index}: onu {entry.onu:02x}, start {entry.start_word} + {entry.offset:.2f} samples"
+                     f"{announced}, {entry.ppm:+.0f} ppm, {kind}")
     for kind, word in case.resets:
         lines.append(f"reset {kind} {word}")
     for op in case.ring:
@@ -519,12 +590,44 @@ def write_case(result, directory):
 
 
 def build_ring_readback(case, result):
-    """Read back through TBL_CMD the entry that the seeded burst wrote back."""
+    """Read back through TBL_CMD the entry that the seeded burst wrote back, then sweep the registers."""
     word, onu = case.readback
     model = result.models[-1][1]
     value = model.table[onu]
     case.ring.append(RingOp(word, 0, "w", TBL_CMD, 0x00, 0x00))
     case.ring += [RingOp(word, 0, "r", TBL_DATA0 + i, (value >> (8 * i)) & 0xFF) for i in range(4)]
+
+    # an entry never written reads as zero
+    unused = next(address for address in range(0xFF, -1, -1) if not model.table_valid[address])
+    case.ring.append(RingOp(word, 0, "w", TBL_ADDR, unused))
+    case.ring.append(RingOp(word, 0, "w", TBL_CMD, 0x00, 0x00))
+    case.ring += [RingOp(word, 0, "r", TBL_DATA0 + i, 0x00) for i in range(4)]
+
+    # status after the last burst
+    detections = [burst.detection for burst in model.bursts if burst.detection is not None]
+    last = detections[-1]
+    case.ring += [
+        RingOp(word, 0, "r", ALIGN_COUNT, sum(1 for d in detections if d.alignment)),
+        RingOp(word, 0, "r", MISS_COUNT, sum(1 for burst in model.bursts if burst.detection is None)),
+        RingOp(word, 0, "r", LAST_PEAK_VALUE, last.value),
+        RingOp(word, 0, "r", LAST_PEAK_SAMPLE, last.start_sample),
+        RingOp(word, 0, "r", DESC_LEVEL, 0x00),
+    ]
+    case.ring += [RingOp(word, lane + 1, "r", LANE_STATUS, 0x01) for lane in range(channel.LANES)]
+
+    # Every writable register takes the inverse of its reset value, which the write's response
+    # reads back. No burst follows, so the new settings act on nothing.
+    case.ring += [RingOp(word, 0, "w", address, reset ^ 0xFF) for address, reset in WRITABLE.items()]
+
+
+def build_peak_reads(case, result):
+    """Read the peak value and sample of every burst found, before the next one is searched."""
+    for entry, burst in zip(case.entries, result.bursts):
+        if burst.detection is None:
+            continue
+        word = entry.start_word + PEAK_READ_AFTER
+        case.ring.append(RingOp(word, 0, "r", LAST_PEAK_VALUE, burst.detection.value))
+        case.ring.append(RingOp(word, 0, "r", LAST_PEAK_SAMPLE, burst.detection.start_sample))
 
 
 def build(case_builder, margins=True, strict=True):
@@ -532,6 +635,8 @@ def build(case_builder, margins=True, strict=True):
     result = run_case(case, margins, strict)
     if case.readback:
         build_ring_readback(case, result)
+    if case.peak_reads:
+        build_peak_reads(case, result)
     return result
 
 

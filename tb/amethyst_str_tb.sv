@@ -960,6 +960,29 @@ module amethyst_str_tb;
     fail("watchdog: the run did not finish");
   end
 
+  // power-on reset of every domain
+  // This stays out of the main sequence, whose long body Verilator splits into functions, and a
+  // fork-join split that way loses its join.
+  bit power_on_done = 1'b0;
+
+  initial begin
+    wait (case_ready);
+    repeat (8) @(posedge core_clk);
+    checking = 1'b1;
+    repeat (RING_RESET_CLOCKS + 1) @(posedge ring_clk);
+    fork
+      release_core();
+      release_adc(0, random_fraction());
+      release_adc(1, random_fraction());
+      release_adc(2, random_fraction());
+      release_adc(3, random_fraction());
+      release_ring();
+    join
+    core_in_reset = 1'b0;
+    ring_in_reset = 1'b0;
+    power_on_done = 1'b1;
+  end
+
   // main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -979,21 +1002,7 @@ module amethyst_str_tb;
     read_case();
     read_descriptors();
     case_ready = 1'b1;
-
-    // power-on reset of every domain
-    repeat (8) @(posedge core_clk);
-    checking = 1'b1;
-    repeat (RING_RESET_CLOCKS + 1) @(posedge ring_clk);
-    fork
-      release_core();
-      release_adc(0, random_fraction());
-      release_adc(1, random_fraction());
-      release_adc(2, random_fraction());
-      release_adc(3, random_fraction());
-      release_ring();
-    join
-    core_in_reset = 1'b0;
-    ring_in_reset = 1'b0;
+    wait (power_on_done);
 
     // converter streams
     repeat (8) @(posedge core_clk);
