@@ -72,7 +72,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phases",
+      "+test=ppm",
+      "+test=reset_core",
+      "+test=reset_adc",
+      "+test=reset_ring",
+      "+test=reset_all +seed=1",
+      "+test=reset_all +seed=2",
+      "+test=back_to_back",
+      "+test=close_windows",
+      "+test=replay",
+      "+test=ring"
     ]
   },
   "spec": "doc/plan.rst",
