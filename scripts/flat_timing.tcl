@@ -1,0 +1,97 @@
+# Flat setup and hold across both levels, in both modes at SS, TT and FF
+# Run in sta with LANE_NETLIST and LANE_SPEF, and TOP_NETLIST and TOP_SPEF for the flat top.
+# Without MODE and CORNER the script runs itself once for each pair and judges the figures.
+# first error line of a failed session
+proc session_error {output} {
+  if {[regexp -line {^Error.*$} $output line]} {
+    return $line
+  }
+  return [lindex [split [string trim $output] \n] end]
+}
+
+if {![info exists ::env(CORNER)]} {
+  set failures {}
+  foreach mode {func scan} {
+    foreach corner {SS TT FF} {
+      set ::env(MODE) $mode
+      set ::env(CORNER) $corner
+      set status [catch {exec sta -no_init -no_splash -threads 1 -exit [info script] 2>@1} output]
+      set figures [regexp -all -inline -line {^FIGURE .*$} $output]
+      puts [join [lsearch -all -inline -not -regexp [split $output \n] {^(Warning|FIGURE)}] \n]
+      if {$status || [llength $figures] != 2} {
+        lappend failures "$mode $corner session failed: [session_error $output]"
+        continue
+      }
+      foreach line $figures {
+        puts $line
+        lassign $line -> name value
+        if {![string is double -strict $value]} {
+          lappend failures "unparsed line: $line"
+        } elseif {$value < 0} {
+          lappend failures "$name $value ps"
+        }
+      }
+    }
+  }
+  if {[llength $failures]} {
+    puts "FAIL: [join $failures {; }]"
+    exit 1
+  }
+  puts PASS
+  exit 0
+}
+
+source [file join [file dirname [info script]] read_flat.tcl]
+set mode $::env(MODE)
+set ::clock_tree_built 1
+read_sdc constraints/$top_design.$mode.sdc
+
+# lane exceptions
+# The top's SDC holds only its own exceptions, so the crossings inside each lane are taken
+# from the lane's SDC and applied under the instance, with adc_clk renamed to the lane's clock.
+set lane_sdc [open constraints/str_lane.$mode.sdc]
+set commands {}
+set command ""
+foreach line [split [read $lane_sdc] \n] {
+  append command $line \n
+  if {[info complete $command]} {
+    set command [string trim $command]
+    if {$command ne "" && ![string match #* $command]} {
+      lappend commands $command
+    }
+    set command ""
+  }
+}
+close $lane_sdc
+foreach lane $lanes {
+  regexp {([0-9]+)$} [get_full_name $lane] -> index
+  current_instance [get_full_name $lane]
+  foreach command $commands {
+    regexp {^\S+} $command verb
+    set exception [expr {$verb in {set_max_delay set_min_delay set_false_path set_multicycle_path}}]
+    set variable [expr {$verb eq "set" && [regexp {get_(pins|cells)} $command]}]
+    if {!($exception || $variable) || [regexp {get_ports} $command]} continue
+    set defined 1
+    foreach {-> name} [regexp -all -inline {\$(\w+)} $command] {
+      if {![info exists $name]} {
+        set defined 0
+      }
+    }
+    if {$defined} {
+      eval [regsub -all {\madc_clk\M} $command adc${index}_clk]
+    }
+  }
+  current_instance
+}
+
+# worst slack
+set corner $::env(CORNER)
+foreach {side name} {max setup min hold} {
+  set slack [sta::worst_slack_cmd $side]
+  if {abs($slack) > 1e-3} {
+    error "no $name path timed in $mode at $corner"
+  }
+  puts [format "FIGURE %s_%s_%s_slack_ps %.1f" $name $mode $corner [expr {$slack * 1e12}]]
+}
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end

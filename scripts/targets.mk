@@ -1,0 +1,73 @@
+# Project target scripts on the routed databases of both levels
+# Run with make -k targets, so that every check runs even when an earlier one fails.
+TARGETS_LANE_BUILD ?= build/flow_str_lane
+TARGETS_TOP_BUILD ?= build/flow_amethyst_str
+TARGETS_LANE_DB ?= $(TARGETS_LANE_BUILD)/6_final.odb
+TARGETS_TOP_DB ?= $(TARGETS_TOP_BUILD)/6_final.odb
+TARGETS_BUILD ?= build/targets
+TARGETS_OPENROAD := openroad -exit -no_init -threads 2
+TARGETS_STA := sta -no_init -no_splash -threads 2 -exit
+
+# one folder of netlist and parasitics for each database, named after its stage
+TARGETS_LANE_VIEW := $(TARGETS_BUILD)/str_lane_$(basename $(notdir $(TARGETS_LANE_DB)))
+TARGETS_TOP_VIEW := $(TARGETS_BUILD)/amethyst_str_$(basename $(notdir $(TARGETS_TOP_DB)))
+TARGETS_LANE_FILES := LANE_NETLIST=$(TARGETS_LANE_VIEW)/str_lane.v LANE_SPEF=$(TARGETS_LANE_VIEW)/str_lane.spef
+TARGETS_TOP_FILES := $(TARGETS_LANE_FILES) TOP_NETLIST=$(TARGETS_TOP_VIEW)/amethyst_str.v TOP_SPEF=$(TARGETS_TOP_VIEW)/amethyst_str.spef
+
+# check name, command
+run_target = mkdir -p $(TARGETS_BUILD) && $(2) 2>&1 | tee $(TARGETS_BUILD)/$(1).log
+
+.PHONY: targets targets-lane targets-top
+.PHONY: hold-share-lane slvt-share-lane clock-tree-lane flat-timing-lane scan-flush-lane power-ratio-lane
+.PHONY: hold-share-top slvt-share-top clock-tree-top flat-timing-top scan-flush-top power-ratio-top
+
+targets: targets-lane targets-top
+targets-lane: hold-share-lane slvt-share-lane clock-tree-lane flat-timing-lane scan-flush-lane power-ratio-lane
+targets-top: hold-share-top slvt-share-top clock-tree-top flat-timing-top scan-flush-top power-ratio-top
+
+# netlists and parasitics
+$(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_LANE_VIEW)/str_lane.spef &: $(TARGETS_LANE_DB) scripts/extract.tcl
+	mkdir -p $(TARGETS_BUILD)
+	DESIGN=str_lane DB=$(TARGETS_LANE_DB) OUT=$(TARGETS_LANE_VIEW) $(TARGETS_OPENROAD) scripts/extract.tcl > $(TARGETS_LANE_VIEW).log 2>&1 || { tail -5 $(TARGETS_LANE_VIEW).log; exit 1; }
+
+$(TARGETS_TOP_VIEW)/amethyst_str.v $(TARGETS_TOP_VIEW)/amethyst_str.spef &: $(TARGETS_TOP_DB) scripts/extract.tcl
+	mkdir -p $(TARGETS_BUILD)
+	DESIGN=amethyst_str DB=$(TARGETS_TOP_DB) OUT=$(TARGETS_TOP_VIEW) $(TARGETS_OPENROAD) scripts/extract.tcl > $(TARGETS_TOP_VIEW).log 2>&1 || { tail -5 $(TARGETS_TOP_VIEW).log; exit 1; }
+
+# lane
+hold-share-lane: $(TARGETS_LANE_DB)
+	$(call run_target,$@,DB=$(TARGETS_LANE_DB) $(TARGETS_OPENROAD) scripts/hold_buffer_share.tcl)
+
+slvt-share-lane: $(TARGETS_LANE_DB)
+	$(call run_target,$@,DB=$(TARGETS_LANE_DB) $(TARGETS_OPENROAD) scripts/slvt_share.tcl)
+
+clock-tree-lane: $(TARGETS_LANE_VIEW)/str_lane.v
+	$(call run_target,$@,$(TARGETS_LANE_FILES) $(TARGETS_STA) scripts/clock_tree.tcl)
+
+flat-timing-lane: $(TARGETS_LANE_VIEW)/str_lane.v
+	$(call run_target,$@,$(TARGETS_LANE_FILES) $(TARGETS_STA) scripts/flat_timing.tcl)
+
+scan-flush-lane: $(TARGETS_LANE_VIEW)/str_lane.v
+	$(call run_target,$@,LANE_NETLIST=$(TARGETS_LANE_VIEW)/str_lane.v OUT=$(TARGETS_BUILD)/scan_str_lane python3 scripts/scan_flush.py)
+
+power-ratio-lane: $(TARGETS_LANE_VIEW)/str_lane.v
+	$(call run_target,$@,$(TARGETS_LANE_FILES) OUT=$(TARGETS_BUILD)/power_str_lane $(TARGETS_STA) scripts/power_ratio.tcl)
+
+# top, flat with the lane's netlist in each instance
+hold-share-top: $(TARGETS_TOP_DB)
+	$(call run_target,$@,DB=$(TARGETS_TOP_DB) $(TARGETS_OPENROAD) scripts/hold_buffer_share.tcl)
+
+slvt-share-top: $(TARGETS_TOP_DB)
+	$(call run_target,$@,DB=$(TARGETS_TOP_DB) $(TARGETS_OPENROAD) scripts/slvt_share.tcl)
+
+clock-tree-top: $(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_TOP_VIEW)/amethyst_str.v
+	$(call run_target,$@,$(TARGETS_TOP_FILES) $(TARGETS_STA) scripts/clock_tree.tcl)
+
+flat-timing-top: $(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_TOP_VIEW)/amethyst_str.v
+	$(call run_target,$@,$(TARGETS_TOP_FILES) $(TARGETS_STA) scripts/flat_timing.tcl)
+
+scan-flush-top: $(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_TOP_VIEW)/amethyst_str.v
+	$(call run_target,$@,LANE_NETLIST=$(TARGETS_LANE_VIEW)/str_lane.v TOP_NETLIST=$(TARGETS_TOP_VIEW)/amethyst_str.v OUT=$(TARGETS_BUILD)/scan_amethyst_str python3 scripts/scan_flush.py)
+
+power-ratio-top: $(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_TOP_VIEW)/amethyst_str.v
+	$(call run_target,$@,$(TARGETS_TOP_FILES) OUT=$(TARGETS_BUILD)/power_amethyst_str $(TARGETS_STA) scripts/power_ratio.tcl)
