@@ -93,9 +93,12 @@ floorplan-check-top: $(TOP)/4_place.odb
 # Every step runs, and the target fails at the end if any failed.
 ci:
 	status=0; \
-	signoff run signoff/str_lane.toml --only lock,design,bench --out build/signoff_lane_ci || status=1; \
-	signoff run signoff/amethyst_str.toml --only lock,design,bench --out build/signoff_top_ci || status=1; \
+	signoff run signoff/str_lane.toml --only lock,design,bench,mutants --out build/signoff_lane_ci || status=1; \
+	signoff run signoff/amethyst_str.toml --only lock,design,bench,mutants --out build/signoff_top_ci || status=1; \
 	$(MAKE) ci-flow || status=1; \
 	$(MAKE) early || status=1; \
 	$(MAKE) floorplan-check || status=1; \
 	exit $$status
+
+include flow/backend.mk
+include scripts/targets.mk
