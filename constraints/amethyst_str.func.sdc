@@ -62,17 +62,26 @@ set_output_delay {*}$ring_timing -max 5000 $ring_outputs
 set_output_delay {*}$ring_timing -min 0 $ring_outputs
 
 # scan ports
-# The last chain of every level holds its ring_clk flops (scan_in 3, 7, 11, 15 and 19) and the
-# others the core and converter flops, so each scan_in is timed against its chain's clock.
-# scan_out is read by the tester only in shift, and the ring chains end on ring_clk flops, so
-# the outputs keep a bound and no hold check.
+# Each scan_in is timed against the clock of its chain's first flop: a lane's chain 0 starts
+# on its converter flops, chains 1 and 2 and the top's first three on core flops, and the last
+# chain of every level holds its ring_clk flops. The core and converter chains get a quarter
+# period outside, since their wires cross the die from the west edge to lane 3. scan_out is
+# read by the tester only in shift, and the ring chains end on ring_clk flops, so the outputs
+# keep a bound and no hold check.
+foreach lane {0 1 2 3} {
+  set first_chain [get_ports "scan_in\[[expr {4 * $lane}]\]"]
+  set adc_timing [at_mean_arrival adc${lane}_clk]
+  set_input_delay {*}$adc_timing -max 240 $first_chain
+  set_input_delay {*}$adc_timing -min 0 $first_chain
+}
+set core_chains [get_ports {scan_in[1] scan_in[2] scan_in[5] scan_in[6] scan_in[9] scan_in[10] scan_in[13] scan_in[14] scan_in[16] scan_in[17] scan_in[18]}]
 set ring_chains [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
-set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[16] scan_in[17] scan_in[18]}]
-set_input_delay {*}$core_timing -max 480 $core_chains
+set_input_delay {*}$core_timing -max 240 $core_chains
 set_input_delay {*}$core_timing -min 0 $core_chains
 set_input_delay {*}$ring_timing -max 5000 $ring_chains
 set_input_delay {*}$ring_timing -min 0 $ring_chains
 set_max_delay 960 -ignore_clock_latency -to [get_ports scan_out*]
+# and no hold check, for the same reason
 set_false_path -hold -to [get_ports scan_out*]
 
 # asynchronous resets
@@ -80,17 +89,20 @@ set_false_path -hold -to [get_ports scan_out*]
 # each level, so only a bound on the assertion path is kept.
 set reset_ports [get_ports {core_rst_n adc*_rst_n ring_rst_n}]
 set_max_delay 960 -ignore_clock_latency -from $reset_ports
+# and no hold check, for the same reason
 set_false_path -hold -from $reset_ports
 
 # Each lane synchronizes its own resets, so its reset pins take the same bound as the ports.
 set lane_resets [get_pins {u_lane*/core_rst_n u_lane*/adc_rst_n u_lane*/ring_rst_n}]
 set_max_delay 960 -ignore_clock_latency -to $lane_resets
+# and no hold check, for the same reason
 set_false_path -hold -to $lane_resets
 
 # ring_clk to core_clk, ring request
 # The request level crosses through a three-stage synchronizer.
 set request_sync [get_pins u_ring_node/u_request_sync/*/D]
 set_max_delay 960 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_sync
+# and no hold check, for the same reason
 set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
 
 # ring_clk to core_clk, request fields
@@ -98,12 +110,14 @@ set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
 # falls, so the core side reads them only while they are stable.
 set request_fields [get_cells {u_ring_node/reg_write* u_ring_node/reg_addr* u_ring_node/reg_wdata*}]
 set_max_delay 960 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+# and no hold check, for the same reason
 set_false_path -hold -from $request_fields -to [get_clocks core_clk]
 
 # core_clk to ring_clk, acknowledge
 # The acknowledge level crosses through a three-stage synchronizer.
 set acknowledge_sync [get_pins u_ring_node/u_acknowledge_sync/*/D]
 set_max_delay 960 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_sync
+# and no hold check, for the same reason
 set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_sync
 
 # core_clk to ring_clk, response data
@@ -111,4 +125,5 @@ set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_sync
 # the synchronized acknowledge, and it holds until the next request.
 set response_data [get_cells u_ring_node/response_data*]
 set_max_delay 960 -ignore_clock_latency -from $response_data -to [get_clocks ring_clk]
+# and no hold check, for the same reason
 set_false_path -hold -from $response_data -to [get_clocks ring_clk]

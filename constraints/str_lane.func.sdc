@@ -47,6 +47,7 @@ set_output_delay {*}$core_timing -min 0 $core_outputs
 # lane number
 # lane_id is tied at the top and never toggles, so only a bound is kept on it.
 set_max_delay 960 -ignore_clock_latency -from [get_ports lane_id*]
+# and no hold check, for the same reason
 set_false_path -hold -from [get_ports lane_id*]
 
 # register ring
@@ -59,14 +60,19 @@ set_output_delay {*}$ring_timing -max 6000 $ring_outputs
 set_output_delay {*}$ring_timing -min 0 $ring_outputs
 
 # scan ports
-# Chain 3 holds the ring_clk flops and the other chains the core and converter flops, so each
-# scan_in is timed against its chain's clock. scan_out is read by the tester only in shift, and
-# chain 3 ends on a ring_clk flop, so the outputs keep a bound and no hold check.
-set_input_delay {*}$core_timing -max 576 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay {*}$core_timing -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+# Chain 0 starts on the converter flops, chains 1 and 2 on core flops and chain 3 holds the
+# ring_clk flops, so each scan_in is timed against the clock of its chain's first flop.
+# scan_out is read by the tester only in shift, and chain 3 ends on a ring_clk flop, so the
+# outputs keep a bound and no hold check.
+set adc_timing [at_mean_arrival adc_clk]
+set_input_delay {*}$adc_timing -max 576 [get_ports {scan_in[0]}]
+set_input_delay {*}$adc_timing -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_timing -max 576 [get_ports {scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_timing -min 0 [get_ports {scan_in[1] scan_in[2]}]
 set_input_delay {*}$ring_timing -max 6000 [get_ports {scan_in[3]}]
 set_input_delay {*}$ring_timing -min 0 [get_ports {scan_in[3]}]
 set_max_delay 960 -ignore_clock_latency -to [get_ports scan_out*]
+# and no hold check, for the same reason
 set_false_path -hold -to [get_ports scan_out*]
 
 # asynchronous resets
@@ -74,12 +80,14 @@ set_false_path -hold -to [get_ports scan_out*]
 # so only a bound on the assertion path is kept.
 set reset_ports [get_ports {core_rst_n adc_rst_n ring_rst_n}]
 set_max_delay 960 -ignore_clock_latency -from $reset_ports
+# and no hold check, for the same reason
 set_false_path -hold -from $reset_ports
 
 # adc_clk to core_clk, FIFO write pointer
 # The write pointer crosses in Gray code, one bit changing per word, into a three-stage synchronizer.
 set pointer_sync [get_pins u_fifo/u_pointer_sync/*/D]
 set_max_delay 960 -ignore_clock_latency -from [get_clocks adc_clk] -to $pointer_sync
+# and no hold check, for the same reason
 set_false_path -hold -from [get_clocks adc_clk] -to $pointer_sync
 
 # adc_clk to core_clk, FIFO words
@@ -87,12 +95,14 @@ set_false_path -hold -from [get_clocks adc_clk] -to $pointer_sync
 # after it was written, and it holds still until the writer comes round eight words later.
 set raw_register [get_pins u_fifo/raw_data*/D]
 set_max_delay 960 -ignore_clock_latency -from [get_clocks adc_clk] -to $raw_register
+# and no hold check, for the same reason
 set_false_path -hold -from [get_clocks adc_clk] -to $raw_register
 
 # ring_clk to core_clk, ring request
 # The request level crosses through a three-stage synchronizer.
 set request_sync [get_pins u_ring_node/u_request_sync/*/D]
 set_max_delay 960 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_sync
+# and no hold check, for the same reason
 set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
 
 # ring_clk to core_clk, request fields
@@ -100,12 +110,14 @@ set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
 # falls, so the core side reads them only while they are stable.
 set request_fields [get_cells {u_ring_node/reg_write* u_ring_node/reg_addr* u_ring_node/reg_wdata*}]
 set_max_delay 960 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+# and no hold check, for the same reason
 set_false_path -hold -from $request_fields -to [get_clocks core_clk]
 
 # core_clk to ring_clk, acknowledge
 # The acknowledge level crosses through a three-stage synchronizer.
 set acknowledge_sync [get_pins u_ring_node/u_acknowledge_sync/*/D]
 set_max_delay 960 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_sync
+# and no hold check, for the same reason
 set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_sync
 
 # core_clk to ring_clk, response data
@@ -113,4 +125,5 @@ set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_sync
 # the synchronized acknowledge, and it holds until the next request.
 set response_data [get_cells u_ring_node/response_data*]
 set_max_delay 960 -ignore_clock_latency -from $response_data -to [get_clocks ring_clk]
+# and no hold check, for the same reason
 set_false_path -hold -from $response_data -to [get_clocks ring_clk]

@@ -1,5 +1,5 @@
 # Back end of both levels: clock trees, repair, routing, ECO and the final views
-# Every run takes 8 threads, since detailed routing gives other results with another count.
+# Every run takes 8 threads, so that a stage run again gives the same result.
 BACKEND_THREADS := 8
 BACKEND_OPENROAD := openroad -exit -no_init -threads $(BACKEND_THREADS)
 

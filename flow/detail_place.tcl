@@ -23,8 +23,12 @@ foreach region [[ord::get_db_block] getRegions] {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # electrical repair
+# Case analysis hides scan_en from repair_design, so its thousands of SE loads would stay on
+# one unbuffered net. The case is lifted while the net is repaired.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_R/H
 

@@ -245,6 +245,13 @@ while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
   incr index
 }
 
+# The SDCs time each scan_in against the clock of its chain's first flop.
+if {$design eq "str_lane"} {
+  set first_domains {0 adc_clk 1 core_clk 2 core_clk 3 ring_clk}
+} else {
+  set first_domains {16 core_clk 17 core_clk 18 core_clk 19 ring_clk}
+}
+
 set chained 0
 foreach chain $chain_ports {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -287,6 +294,10 @@ foreach chain $chain_ports {
       set next [$block findInst [string range [$next getName] 0 end-9]]
     }
     set domain [clock_port $next]
+    if {$previous_domain eq "" && [dict exists $first_domains $chain]} {
+      set wanted [dict get $first_domains $chain]
+      expect {$domain eq $wanted} "chain $chain starts on $domain, not $wanted"
+    }
     if {$previous_domain ne "" && $domain ne $previous_domain} {
       expect $lockup_seen "chain $chain changes from $previous_domain to $domain at [$next getName] without a lockup latch"
     }

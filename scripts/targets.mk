@@ -71,3 +71,8 @@ scan-flush-top: $(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_TOP_VIEW)/amethyst_str
 
 power-ratio-top: $(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_TOP_VIEW)/amethyst_str.v
 	$(call run_target,$@,$(TARGETS_TOP_FILES) OUT=$(TARGETS_BUILD)/power_amethyst_str $(TARGETS_STA) scripts/power_ratio.tcl)
+
+# README pictures
+.PHONY: pictures
+pictures:
+	PICTURE_DB=$(TOP)/4_place.odb PICTURE_RESOLUTION=0.4 PICTURE_PNG=doc/img/amethyst_str_placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl

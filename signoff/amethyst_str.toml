@@ -39,7 +39,7 @@ input_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.48]
+input_ns = [0.0, 0.24]
 
 # scan
 [[inserted]]
@@ -50,8 +50,15 @@ reason = "scan flops, reset-synchronizer scan muxes and the top's chains are add
 
 # clock-domain crossings
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["core_rst_n", "adc0_rst_n", "adc1_rst_n", "adc2_rst_n", "adc3_rst_n", "ring_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.adc_rst_n", "u_lane*.ring_rst_n"]
+modes = ["func"]
+reason = "each lane synchronizes its own resets, which its own run checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through three-stage synchronizers"
 

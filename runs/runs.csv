@@ -1,0 +1,15 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,notes
+lane_route_1,str_lane,cts,-24.7,-79.4,-154.3,,,6623,200a76f,SS placement parasitics; gates moved to their group centroids; LVT tree
+lane_route_1,str_lane,repair,15.6,0,9.1,,,6683,200a76f,SS and FF; scan hold 10.4; power recovery; SLVT 20838 of 53545 cells
+lane_route_1,str_lane,groute,4.0,0,9.7,0,,6706,200a76f,global-route parasitics after repair; -406.9 ps before repair
+lane_route_1,str_lane,route,,,,0,0,6706,200a76f,detailed route 29 min; router violations 7079 after the first pass and 0 at the end
+lane_route_1,str_lane,eco,20.8,0,3.1,,,6706,200a76f,extracted parasitics SS and FF func; nothing repaired
+lane_route_1,str_lane,signoff,20.0,0,-28.7,,,6657,200a76f,SIGNOFF FAIL; built from a netlist older than the committed RTL; scan hold at FF; router patches lost by extraction
+lane_route_2,str_lane,cts,41.1,0,-143.4,,,6593,38d5bec,rebuilt placement from the current netlist; core_clk mean 253 ps
+lane_route_2,str_lane,repair,19.2,0,8.6,,,6775,38d5bec,input port buffers and a scan_en tree; scan hold 9.4; SLVT 20534 cells
+lane_route_2,str_lane,groute,4.5,0,11.0,0,,6793,38d5bec,setup repair keeps buffers; -98.7 ps before repair
+lane_route_2,str_lane,route,,,,0,0,6793,38d5bec,detailed route 17 min; 6964 router violations after the first pass
+lane_route_2,str_lane,eco,1.6,0,7.7,,,6793,38d5bec,func clean; scan hold -14.4 on 10 endpoints; the scan round stopped with DRT-1231 and was not applied
+lane_route_2,str_lane,signoff,3.8,0,-25.3,,0,6744,38d5bec,SIGNOFF FAIL on slack (scan hold; 5 endpoints and 3 outputs at FF); exceptions and record are outside the back end
+lane_route_2,str_lane,eco,,,-14.4,,,6793,38d5bec,second scan round with one site of padding; DRT-1231 on u_fifo/g_word[1].word[112]/SI again; not applied
+lane_route_2,str_lane,signoff,3.8,0,-25.3,,0,6744,see README,SIGNOFF FAIL on slack alone (scan hold); 25 of 26 checks pass; IR 0.68%; recorded in runs/signoff.csv
