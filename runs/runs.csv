@@ -12,4 +12,4 @@ lane_route_2,str_lane,route,,,,0,0,6793,38d5bec,detailed route 17 min; 6964 rout
 lane_route_2,str_lane,eco,1.6,0,7.7,,,6793,38d5bec,func clean; scan hold -14.4 on 10 endpoints; the scan round stopped with DRT-1231 and was not applied
 lane_route_2,str_lane,signoff,3.8,0,-25.3,,0,6744,38d5bec,SIGNOFF FAIL on slack (scan hold; 5 endpoints and 3 outputs at FF); exceptions and record are outside the back end
 lane_route_2,str_lane,eco,,,-14.4,,,6793,38d5bec,second scan round with one site of padding; DRT-1231 on u_fifo/g_word[1].word[112]/SI again; not applied
-lane_route_2,str_lane,signoff,3.8,0,-25.3,,0,6744,see README,SIGNOFF FAIL on slack alone (scan hold); 25 of 26 checks pass; IR 0.68%; recorded in runs/signoff.csv
+lane_route_2,str_lane,signoff,3.8,0,-25.3,,0,6744,c93fa75,SIGNOFF FAIL on slack alone (scan hold); 25 of 26 checks pass; IR 0.68%; recorded in runs/signoff.csv

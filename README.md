@@ -10,7 +10,7 @@ The placed top: four lanes in the south row, the nine regfiles and the ONU table
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/runs.csv`; the run and commit are given for each.
+Figures come from the runs named in `runs/runs.csv`; the run and commit are given for each. The lane's sign-off figures were taken on the tree of commit c93fa75, whose `runs/signoff.csv` records them.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
@@ -19,12 +19,12 @@ Figures come from the runs named in `runs/runs.csv`; the run and commit are give
 | mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | signoff mutants, e27ce49 | met |
 | mutants, lane (all, control) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, e27ce49 | met |
 | coverage, lines and branches | 90% | 96.5%, 95.6% | signoff coverage, e27ce49 | met |
-| lane whole sign-off | SIGNOFF PASS | FAIL: 25 of 26 checks pass, slack fails | lane_route_2 signoff, SIGNOFF_COMMIT | open |
-| lane setup slack, SS / TT / FF | 0 | +3.8, +132.8, +196.7 ps | lane_route_2 signoff, SIGNOFF_COMMIT | met |
-| lane hold slack, func, SS / TT / FF | 0 | +15.6, +15.3, +9.8 ps | lane_route_2 signoff, SIGNOFF_COMMIT | met |
-| lane hold slack, scan, SS / TT / FF | 0 | -9.9, -19.7, -25.3 ps | lane_route_2 signoff, SIGNOFF_COMMIT | missed |
-| lane static IR drop | 1% | 0.68% (4.7 mV) | lane_route_2 signoff, SIGNOFF_COMMIT | met |
-| lane DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass | lane_route_2 signoff, SIGNOFF_COMMIT | met |
+| lane whole sign-off | SIGNOFF PASS | FAIL: 25 of 26 checks pass, slack fails | lane_route_2 signoff, c93fa75 | open |
+| lane setup slack, SS / TT / FF | 0 | +3.8, +132.8, +196.7 ps | lane_route_2 signoff, c93fa75 | met |
+| lane hold slack, func, SS / TT / FF | 0 | +15.6, +15.3, +9.8 ps | lane_route_2 signoff, c93fa75 | met |
+| lane hold slack, scan, SS / TT / FF | 0 | -9.9, -19.7, -25.3 ps | lane_route_2 signoff, c93fa75 | missed |
+| lane static IR drop | 1% | 0.68% (4.7 mV) | lane_route_2 signoff, c93fa75 | met |
+| lane DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass | lane_route_2 signoff, c93fa75 | met |
 | lane forwarded clock skew, insertion (SS) | 80 ps, 350 ps | 24 ps, 217 ps | clock_tree.tcl on lane_route_1 | met |
 | lane core_clk insertion (SS) | about 250 ps (plan) | 285 ps, skew 43 ps | clock_tree.tcl on lane_route_1 | met |
 | core_clk flat skew, insertion | 100 ps, 600 ps | not measured (top has no tree) | | open |
