@@ -56,7 +56,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 - `signoff run --early` on the placed lane and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl`, which holds the placed lane and the flow's settings to the floorplan and scan targets.
 
-On this machine a clean clone took 19 minutes (1,143 s) with 15 cores. The flow and target scripts are run by `make place-lane`, `make place-top`, `make lane-views`, the back-end targets of `flow/backend.mk` and `make -k targets` (`scripts/targets.mk`).
+On this machine a clean clone took 14 to 19 minutes with 15 cores (856 s at commit f3c6fbe). The flow and target scripts are run by `make place-lane`, `make place-top`, `make lane-views`, the back-end targets of `flow/backend.mk` and `make -k targets` (`scripts/targets.mk`).
 
 Tools the project needs, all on the `chip` machine: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, and Python 3.11 with numpy for the model.
 
