@@ -19,8 +19,9 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Repair keeps to the synthesis cell set: no sub-unit drives, no other scan or gate cells.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Repair keeps to the synthesis cell set: no sub-unit drives and no other gate cells. Scan flops
+# stay SDFH, which may be sized up for drive.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # electrical repair
 # Case analysis hides scan_en from repair_design, so its thousands of SE loads would stay on

@@ -30,6 +30,7 @@ module str_riccati (
   logic multiply_clk;
 
   logic [3:0] step;
+  logic [15:0] step_hot;
   logic       primed;
 
   logic signed [31:0] cov_a;
@@ -250,52 +251,23 @@ module str_riccati (
   end
 
   // shared multiplier, partial products at the issue step
-  always_comb begin
-    operand_a = '0;
-    operand_b = '0;
-    unique case (step)
-      4'd5: begin
-        operand_a = 32'(var_norm);
-        operand_b = 19'(seed);
-      end
-      4'd7: begin
-        operand_a = 32'(seed);
-        operand_b = 19'(newton);
-      end
-      4'd9: begin
-        operand_a = 32'(meas_1_norm);
-        operand_b = 19'(inverse);
-      end
-      4'd10: begin
-        operand_a = 32'(meas_2_norm);
-        operand_b = 19'(inverse);
-      end
-      4'd11: begin
-        operand_a = meas_1;
-        operand_b = 19'(k1);
-      end
-      4'd12: begin
-        operand_a = meas_2;
-        operand_b = 19'(k1);
-      end
-      4'd13: begin
-        operand_a = meas_2;
-        operand_b = k2;
-      end
-      4'd14: begin
-        operand_a = 32'(k1);
-        operand_b = 19'(cfg_ted_gain);
-      end
-      4'd15: begin
-        operand_a = 32'(k2);
-        operand_b = 19'(cfg_ted_gain);
-      end
-      default: begin
-        operand_a = '0;
-        operand_b = '0;
-      end
-    endcase
-  end
+  // The operands are selected by a one-hot copy of the step counter, since decoding the count
+  // in front of the multiplier costs a fifth of the clock.
+  assign operand_a = ({32{step_hot[5]}} & 32'(var_norm))
+                   | ({32{step_hot[7]}} & 32'(seed))
+                   | ({32{step_hot[9]}} & 32'(meas_1_norm))
+                   | ({32{step_hot[10]}} & 32'(meas_2_norm))
+                   | ({32{step_hot[11]}} & meas_1)
+                   | ({32{step_hot[12] | step_hot[13]}} & meas_2)
+                   | ({32{step_hot[14]}} & 32'(k1))
+                   | ({32{step_hot[15]}} & 32'(k2));
+
+  assign operand_b = ({19{step_hot[5]}} & 19'(seed))
+                   | ({19{step_hot[7]}} & 19'(newton))
+                   | ({19{step_hot[9] | step_hot[10]}} & 19'(inverse))
+                   | ({19{step_hot[11] | step_hot[12]}} & 19'(k1))
+                   | ({19{step_hot[13]}} & k2)
+                   | ({19{step_hot[14] | step_hot[15]}} & 19'(cfg_ted_gain));
 
   always_ff @(posedge multiply_clk) begin
     if (!rst_n) begin
@@ -366,13 +338,16 @@ module str_riccati (
   // step counter
   always_ff @(posedge covariance_clk) begin
     if (!rst_n) begin
-      step   <= '0;
-      primed <= 1'b0;
+      step     <= '0;
+      step_hot <= 16'd1;
+      primed   <= 1'b0;
     end else if (burst_load) begin
-      step   <= '0;
-      primed <= 1'b0;
+      step     <= '0;
+      step_hot <= 16'd1;
+      primed   <= 1'b0;
     end else begin
-      step <= step + 4'd1;
+      step     <= step + 4'd1;
+      step_hot <= {step_hot[14:0], step_hot[15]};
       if (step == 4'd15) begin
         primed <= 1'b1;
       end

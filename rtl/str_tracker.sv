@@ -71,7 +71,7 @@ module str_tracker (
   logic signed [15:0] error2;
   logic signed [15:0] error3;
   logic               error_any;
-  logic signed [17:0] innovation;
+  logic [2:0]         copy_clk;
 
   logic signed [27:0] k1_low;
   logic signed [27:0] k1_high;
@@ -171,11 +171,20 @@ module str_tracker (
     end
   end
 
-  always_ff @(posedge error_clk) begin
-    if (!rst_n || burst_load) begin
-      innovation <= '0;
-    end else begin
-      innovation <= error_any ? innovation_next : 18'sd0;
+  // One register would drive all 54 multiplier rows across the tracker, so each multiplier pair
+  // gets its own copy. The copies sit behind different clock gates of the same enable, because
+  // synthesis merges equal registers on one clock.
+  assign copy_clk = {history_clk, product_clk, error_clk};
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_innovation
+    logic signed [17:0] value;
+
+    always_ff @(posedge copy_clk[copy]) begin
+      if (!rst_n || burst_load) begin
+        value <= '0;
+      end else begin
+        value <= error_any ? innovation_next : 18'sd0;
+      end
     end
   end
 
@@ -189,12 +198,12 @@ module str_tracker (
       k2_ted_low  <= '0;
       k2_ted_high <= '0;
     end else begin
-      k1_low      <= 28'(innovation) * 28'(signed'({1'b0, gain_k1[8:0]}));
-      k1_high     <= 28'(innovation) * 28'(signed'({1'b0, gain_k1[17:9]}));
-      k1_ted_low  <= 28'(innovation) * 28'(signed'({1'b0, gain_k1_ted[8:0]}));
-      k1_ted_high <= 28'(innovation) * 28'(signed'({1'b0, gain_k1_ted[17:9]}));
-      k2_ted_low  <= 30'(innovation) * 30'(signed'({1'b0, gain_k2_ted[10:0]}));
-      k2_ted_high <= 28'(innovation) * 28'(signed'(gain_k2_ted[20:11]));
+      k1_low      <= 28'(g_innovation[0].value) * 28'(signed'({1'b0, gain_k1[8:0]}));
+      k1_high     <= 28'(g_innovation[0].value) * 28'(signed'({1'b0, gain_k1[17:9]}));
+      k1_ted_low  <= 28'(g_innovation[1].value) * 28'(signed'({1'b0, gain_k1_ted[8:0]}));
+      k1_ted_high <= 28'(g_innovation[1].value) * 28'(signed'({1'b0, gain_k1_ted[17:9]}));
+      k2_ted_low  <= 30'(g_innovation[2].value) * 30'(signed'({1'b0, gain_k2_ted[10:0]}));
+      k2_ted_high <= 28'(g_innovation[2].value) * 28'(signed'(gain_k2_ted[20:11]));
     end
   end
 
