@@ -13,22 +13,7 @@ set start [expr {$mode eq "func" ? "$build/6_2_route.odb" : "$build/6_3_eco.odb"
 read_db $start
 set block [ord::get_db_block]
 
-# corners
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  if {$design eq "amethyst_str"} {
-    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-    read_liberty -corner $corner build/flow_str_lane/views/str_lane_$corner.lib
-  }
-}
+source flow/corners.tcl
 
 set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
@@ -38,7 +23,7 @@ set top_layer [expr {$design eq "str_lane" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
 set spef $build/6_3_eco_$mode.spef
@@ -84,7 +69,7 @@ global_route -start_incremental
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin 5 -skip_buffer_removal
 }
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 
 # Cells that repair left alone are locked while the new and resized ones are legalized, so
 # that no other wire moves.
@@ -103,10 +88,35 @@ foreach inst $locked {
 }
 
 # wires of the nets whose pins changed or moved
+# A new cell can take the access points of its neighbours' pins, and the router then stops
+# with DRT-1231 on a net that no edit touched. The nets of every cell within two rows of a
+# changed cell are routed again with them.
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  lappend changed $inst
+}
+set margin [expr {2 * 270 * [$block getDbUnitsPerMicron] / 1000}]
+set windows {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours $changed
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      lappend neighbours $inst
+      break
+    }
+  }
+}
+foreach inst $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -114,6 +124,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: [llength $changed] cells changed, [llength $neighbours] with their neighbours"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

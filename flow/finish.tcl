@@ -2,7 +2,7 @@
 set design $::env(DESIGN)
 set build build/flow_$design
 set platform /opt/orfs/flow/platforms/asap7
-read_db $build/6_3_eco.odb
+read_db $build/6_4_vt.odb
 
 # fill
 # Fillers only: decap cells placed after routing can break spacing to the wires. The placer

@@ -7,22 +7,7 @@ suppress_message STA 1212
 suppress_message STA 1111
 read_db [expr {$step eq "global" ? "$build/5_2_repair.odb" : "$build/6_1_groute.odb"}]
 
-# corners
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  if {$design eq "amethyst_str"} {
-    read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-    read_liberty -corner $corner build/flow_str_lane/views/str_lane_$corner.lib
-  }
-}
+source flow/corners.tcl
 
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
@@ -32,7 +17,7 @@ set top_layer [expr {$design eq "str_lane" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
 if {$step eq "global"} {

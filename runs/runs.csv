@@ -13,3 +13,5 @@ lane_route_2,str_lane,eco,1.6,0,7.7,,,6793,38d5bec,func clean; scan hold -14.4 o
 lane_route_2,str_lane,signoff,3.8,0,-25.3,,0,6744,38d5bec,SIGNOFF FAIL on slack (scan hold; 5 endpoints and 3 outputs at FF); exceptions and record are outside the back end
 lane_route_2,str_lane,eco,,,-14.4,,,6793,38d5bec,second scan round with one site of padding; DRT-1231 on u_fifo/g_word[1].word[112]/SI again; not applied
 lane_route_2,str_lane,signoff,3.8,0,-25.3,,0,6744,c93fa75,SIGNOFF FAIL on slack alone (scan hold); 25 of 26 checks pass; IR 0.68%; recorded in runs/signoff.csv
+top_place_1,amethyst_str,place,-106.9,-11920,48.1,,,59033,5dd43f7,ideal clocks; Riccati operand select and tracker gain multiplies fail
+top_place_2,amethyst_str,place,0.2,0,24.7,,,58723,678acb8,one-hot Riccati operand select; innovation copies; SDFH sizing; 74611 cells after synthesis

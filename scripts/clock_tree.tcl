@@ -2,6 +2,8 @@
 # Run in sta with LANE_NETLIST and LANE_SPEF, and TOP_NETLIST and TOP_SPEF for the flat top.
 # Without CORNER the script runs itself once for each corner and judges the figures.
 set targets {core {100 600} forwarded {80 350}}
+# SRAMs are clocked at least this far ahead of the registers that feed them, at FF
+set sram_lead_ps 60
 
 # first error line of a failed session
 proc session_error {output} {
@@ -25,6 +27,12 @@ if {![info exists ::env(CORNER)]} {
     foreach line $figures {
       puts $line
       lassign $line -> name value
+      if {[regexp {^sram_lead_(SS|TT|FF)_ps$} $name -> lead_corner]} {
+        if {![string is double -strict $value] || ($lead_corner eq "FF" && $value < $sram_lead_ps)} {
+          lappend failures "SRAM clock lead $value ps at $lead_corner, under $sram_lead_ps"
+        }
+        continue
+      }
       if {![regexp {^(\S+)_(SS|TT|FF)_(skew|insertion)_ps$} $name -> clock -> kind]} {
         lappend failures "unparsed line: $line"
         continue
@@ -35,7 +43,11 @@ if {![info exists ::env(CORNER)]} {
         lappend failures "$clock $kind $value ps at $corner, over $limit"
       }
     }
-    foreach pattern [list "core_clk_${corner}_*" "adc*_clk_${corner}_*"] {
+    set patterns [list "core_clk_${corner}_*" "adc*_clk_${corner}_*"]
+    if {[info exists ::env(TOP_NETLIST)] && $::env(TOP_NETLIST) ne ""} {
+      lappend patterns "sram_lead_${corner}_ps"
+    }
+    foreach pattern $patterns {
       if {[lsearch -glob [lmap line $figures {lindex $line 1}] $pattern] < 0} {
         lappend failures "no figure $pattern"
       }
@@ -96,4 +108,38 @@ measure core_clk [sta::find_pin core_clk]
 foreach clock [get_clocks adc*_clk] {
   set name [get_name $clock]
   measure $name [sta::find_pin $name]
+}
+
+# SRAM clocks against the registers that feed them
+# The lead is the earliest arrival at a register in an SRAM's input cone less the arrival at its
+# clock pin, over all SRAMs.
+if {$top_design eq "amethyst_str"} {
+  set leads {}
+  foreach sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    set clock_arrival ""
+    set inputs {}
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        set clock_arrival [get_property $pin arrival_max_rise]
+      } else {
+        lappend inputs $pin
+      }
+    }
+    set register_arrivals {}
+    foreach register [all_fanin -to $inputs -startpoints_only -only_cells] {
+      foreach clock_pin [get_pins -of_objects $register -filter "is_clock == 1"] {
+        set arrival [get_property $clock_pin arrival_min_rise]
+        if {$arrival ne ""} {
+          lappend register_arrivals $arrival
+        }
+      }
+    }
+    if {$clock_arrival eq "" || [llength $register_arrivals] == 0} {
+      error "no clock or input registers found for [get_full_name $sram]"
+    }
+    set lead [expr {[tcl::mathfunc::min {*}$register_arrivals] - $clock_arrival}]
+    puts [format "%s at %s: clock %.1f ps, %.1f ps ahead of its earliest input register" [get_full_name $sram] $corner $clock_arrival $lead]
+    lappend leads $lead
+  }
+  puts [format "FIGURE sram_lead_%s_ps %.1f" $corner [tcl::mathfunc::min {*}$leads]]
 }

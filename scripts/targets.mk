@@ -26,11 +26,11 @@ targets-lane: hold-share-lane slvt-share-lane clock-tree-lane flat-timing-lane s
 targets-top: hold-share-top slvt-share-top clock-tree-top flat-timing-top scan-flush-top power-ratio-top
 
 # netlists and parasitics
-$(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_LANE_VIEW)/str_lane.spef &: $(TARGETS_LANE_DB) scripts/extract.tcl
+$(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_LANE_VIEW)/str_lane.spef &: $(call stamp,$(TARGETS_LANE_DB) scripts/extract.tcl flow/libraries.tcl constraints/str_lane.func.sdc)
 	mkdir -p $(TARGETS_BUILD)
 	DESIGN=str_lane DB=$(TARGETS_LANE_DB) OUT=$(TARGETS_LANE_VIEW) $(TARGETS_OPENROAD) scripts/extract.tcl > $(TARGETS_LANE_VIEW).log 2>&1 || { tail -5 $(TARGETS_LANE_VIEW).log; exit 1; }
 
-$(TARGETS_TOP_VIEW)/amethyst_str.v $(TARGETS_TOP_VIEW)/amethyst_str.spef &: $(TARGETS_TOP_DB) scripts/extract.tcl
+$(TARGETS_TOP_VIEW)/amethyst_str.v $(TARGETS_TOP_VIEW)/amethyst_str.spef &: $(call stamp,$(TARGETS_TOP_DB) $(LANE_VIEWS) scripts/extract.tcl flow/libraries.tcl constraints/amethyst_str.func.sdc)
 	mkdir -p $(TARGETS_BUILD)
 	DESIGN=amethyst_str DB=$(TARGETS_TOP_DB) OUT=$(TARGETS_TOP_VIEW) $(TARGETS_OPENROAD) scripts/extract.tcl > $(TARGETS_TOP_VIEW).log 2>&1 || { tail -5 $(TARGETS_TOP_VIEW).log; exit 1; }
 

@@ -1,13 +1,15 @@
-# str_lane abstract and timing view, one corner a session
+# str_lane abstract and timing view from the routed lane, one corner a session
 # With several corners loaded, every view would get the slow corner's clock-to-output.
 set ::env(TIMING_VIEW) 1
 source flow/libraries.tcl
-read_db build/flow_str_lane/4_place.odb
+read_db build/flow_str_lane/6_final.odb
+
+# The trees are built, so the views carry the lane's own clock insertion.
+set ::clock_tree_built 1
 read_sdc constraints/str_lane.func.sdc
 
-source /opt/orfs/flow/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 file mkdir build/flow_str_lane/views
 write_timing_model -library_name str_lane_$corner build/flow_str_lane/views/str_lane_$corner.lib

@@ -1,0 +1,341 @@
+# Threshold-voltage recovery on the routed database
+set design $::env(DESIGN)
+set build build/flow_$design
+set platform /opt/orfs/flow/platforms/asap7
+set input [expr {[info exists ::env(VT_IN)] ? $::env(VT_IN) : "$build/6_3_eco.odb"}]
+set output [expr {[info exists ::env(VT_OUT)] ? $::env(VT_OUT) : "$build/6_4_vt.odb"}]
+set spef [file rootname $output].spef
+set swap_file [file rootname $output]_swaps.txt
+set step [expr {[info exists ::env(VT_STEP)] ? $::env(VT_STEP) : "swap"}]
+set margin 25.0
+suppress_message STA 1212
+suppress_message STA 1111
+
+proc fail {reason} {
+  puts "vt_recover: FAIL: $reason"
+  exit 1
+}
+
+# Worst setup at SS, worst hold at FF and the hold violations of the session's mode, in ps
+proc timing_figures {} {
+  return [list \
+    setup [sta::time_sta_ui [sta::worst_slack_scene SS max]] \
+    hold [sta::time_sta_ui [sta::worst_slack_scene FF min]] \
+    hold_violations [sta::endpoint_violation_count min]]
+}
+
+# Setup below the bound, hold below the starting worst or new hold violations
+proc timing_failures {figures start setup_bound} {
+  set failures {}
+  if {[dict get $figures setup] < $setup_bound} {
+    lappend failures max SS $setup_bound
+  }
+  if {[dict get $figures hold] < [dict get $start hold]} {
+    lappend failures min FF [dict get $start hold]
+  }
+  if {[dict get $figures hold_violations] > [dict get $start hold_violations]} {
+    lappend failures min {SS FF} 0.0
+  }
+  return $failures
+}
+
+# Names of the cells with a pin on a net of a failing path, the side loads included
+proc failing_path_cells {failures} {
+  set names {}
+  foreach {path_delay scenes limit} $failures {
+    set path_ends [find_timing_paths -path_delay $path_delay -scenes $scenes -slack_max $limit \
+                     -group_path_count 1000 -endpoint_path_count 1]
+    foreach path_end $path_ends {
+      foreach pin [[$path_end path] pins] {
+        set net [$pin net]
+        if {$net eq "NULL"} continue
+        foreach load [get_pins -quiet -of_objects $net] {
+          if {![$load is_top_level_port]} {
+            dict set names [[sta::sta_to_db_inst [$load instance]] getName] 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+proc swap {inst flavour} {
+  regsub {_(R|L|SL)$} [[$inst getMaster] getName] _$flavour name
+  $inst swapMaster [[ord::get_db] findMaster $name]
+}
+
+proc cell_slack {inst} {
+  set worst 1e30
+  set pins [$inst pin_iterator]
+  while {[$pins has_next]} {
+    set slack [sta::pin_property [$pins next] slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  $pins finish
+  return $worst
+}
+
+# Standard cells by flavour, without taps, fill and decap
+proc flavour_count {} {
+  set count {R 0 L 0 SL 0 other 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      dict incr count $flavour
+    } else {
+      dict incr count other
+    }
+  }
+  return $count
+}
+
+proc report_flavours {label count} {
+  set cells [tcl::mathop::+ {*}[dict values $count]]
+  puts [format "vt_recover: %-6s %6s %6s %6s %7s" $label RVT LVT SLVT cells]
+  puts [format "vt_recover: %-6s %6d %6d %6d %7d" count \
+          [dict get $count R] [dict get $count L] [dict get $count SL] $cells]
+  puts [format "vt_recover: %-6s %5.1f%% %5.1f%% %5.1f%%" share \
+          [expr {100.0 * [dict get $count R] / $cells}] [expr {100.0 * [dict get $count L] / $cells}] \
+          [expr {100.0 * [dict get $count SL] / $cells}]]
+}
+
+proc report_timing_figures {label figures} {
+  puts [format "vt_recover: %-13s setup SS %9.2f ps, hold FF %8.2f ps, %d hold violations" $label \
+          [dict get $figures setup] [dict get $figures hold] [dict get $figures hold_violations]]
+}
+
+# Runs this script in a session of its own and returns what it printed
+proc run_step {step} {
+  set ::env(VT_STEP) $step
+  set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] [info script] 2>@ stderr} text]
+  unset ::env(VT_STEP)
+  puts $text
+  if {$failed} {
+    fail "the $step session stopped"
+  }
+  return $text
+}
+
+# input
+if {![file readable $input]} {
+  fail "cannot read $input"
+}
+if {[catch {read_db $input} message]} {
+  fail "read_db $input: $message"
+}
+set block [ord::get_db_block]
+
+# parasitics
+# Extraction rewrites the routed wires in memory, so it runs in a session of its own that
+# writes only the SPEF. The swaps move no wire, so one extraction serves every session.
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+if {$step eq "swap"} {
+  file delete -force $spef
+  run_step extract
+  if {![file readable $spef]} {
+    fail "no parasitics extracted from $input"
+  }
+}
+
+source flow/corners.tcl
+
+# mode
+# OpenSTA crashes on two modes in one session once an input delay has a reference pin, so
+# the swaps are chosen in func and the scan mode is checked in a session of its own.
+set mode [expr {$step eq "scan" ? "scan" : "func"}]
+set ::clock_tree_built 1
+read_sdc constraints/$design.$mode.sdc
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+set start [timing_figures]
+set setup_bound [expr {min([dict get $start setup], $margin)}]
+
+# scan session
+# The session applies the swaps to the input, and names the swapped cells on the paths
+# that fail, for the swap session to put back.
+if {$step eq "scan"} {
+  set swapped {}
+  set file [open $swap_file]
+  foreach line [split [read -nonewline $file] \n] {
+    lassign [split $line " "] name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    dict set swapped $name 1
+  }
+  close $file
+  set finish [timing_figures]
+  report_timing_figures "scan before" $start
+  report_timing_figures "scan after" $finish
+  set failures [timing_failures $finish $start $setup_bound]
+  if {[llength $failures]} {
+    puts "vt_recover: scan check failed"
+  }
+  foreach name [failing_path_cells $failures] {
+    if {[dict exists $swapped $name]} {
+      puts "vt_recover: revert $name"
+    }
+  }
+  exit
+}
+
+set count_before [flavour_count]
+report_flavours before $count_before
+report_timing_figures "func before" $start
+
+# candidates
+# Clock buffers and inverters, clock gates, flops and every cell with a pin on a clock net
+# keep their flavour, since a slower clock cell changes skew and can break hold.
+set candidates {}
+foreach inst [get_cells -hierarchical *] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [[$db_inst getMaster] getName]
+  if {[[$db_inst getMaster] getType] ne "CORE" || [$db_inst isDoNotTouch]} continue
+  if {![regexp {_ASAP7_75t_(L|SL)$} $master] || [string match ICG* $master]} continue
+  set clock 0
+  set pins [$inst pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[sta::is_clock $pin] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+      set clock 1
+    }
+  }
+  $pins finish
+  if {!$clock} {
+    dict set candidates [$db_inst getName] [list $inst $db_inst $master]
+  }
+}
+
+# swaps, SLVT to LVT first, then LVT to RVT
+# A cell is swapped when its slack, less its expected slow-down times an assumed path depth,
+# stays over the margin. The depth falls from 16 cells to 1 over the rounds, so that the
+# cells of one path do not all spend the same slack at once. The slow-down is the cell's
+# delay at SS times 0.3 for SLVT to LVT and 0.4 for LVT to RVT, a little over the kit's ratios.
+foreach {from to factor} {SL L 0.3 L R 0.4} {
+  set delays {}
+  dict for {name cell} $candidates {
+    lassign $cell inst db_inst
+    if {![string match *_$from [[$db_inst getMaster] getName]]} continue
+    set latest_in -1e30
+    set latest_out -1e30
+    set pins [$inst pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      foreach edge {rise fall} {
+        set arrival [sta::pin_property $pin arrival_max_$edge]
+        if {![string is double -strict $arrival]} continue
+        if {[$pin is_driver]} {
+          set latest_out [expr {max($latest_out, $arrival)}]
+        } else {
+          set latest_in [expr {max($latest_in, $arrival)}]
+        }
+      }
+    }
+    $pins finish
+    dict set delays $name [expr {$latest_out > $latest_in ? $latest_out - $latest_in : 0.0}]
+  }
+
+  foreach depth {16 8 4 2 1} {
+    # Slacks are all read before the first swap of the round, since every read after a
+    # swap would update the timing again.
+    set round {}
+    dict for {name delay} $delays {
+      if {[cell_slack [lindex [dict get $candidates $name] 0]] - $margin >= $depth * $factor * $delay} {
+        dict set round $name 1
+      }
+    }
+    foreach name [dict keys $round] {
+      swap [lindex [dict get $candidates $name] 1] $to
+    }
+
+    # cells under the margin
+    # They go back and stay candidates for the next round. Putting a cell back only speeds
+    # up the paths through it, so one pass over the round is enough.
+    set back {}
+    foreach name [dict keys $round] {
+      if {[cell_slack [lindex [dict get $candidates $name] 0]] < $margin} {
+        dict set back $name 1
+      }
+    }
+    foreach name [dict keys $back] {
+      swap [lindex [dict get $candidates $name] 1] $from
+    }
+
+    # side loads of failing paths
+    # A cell of higher threshold loads its driver less, which can speed up a hold path
+    # beside it.
+    foreach name [failing_path_cells [timing_failures [timing_figures] $start $setup_bound]] {
+      if {[dict exists $round $name] && ![dict exists $back $name]} {
+        dict set back $name 1
+        swap [lindex [dict get $candidates $name] 1] $from
+      }
+    }
+
+    foreach name [dict keys $round] {
+      if {![dict exists $back $name]} {
+        dict unset delays $name
+      }
+    }
+    puts [format "vt_recover: %-2s to %s, depth %2d: %5d swapped, %4d put back" \
+            $from $to $depth [expr {[dict size $round] - [dict size $back]}] [dict size $back]]
+  }
+}
+
+# scan check
+# Cells that the scan session names go back to their first flavour, and the check runs
+# again on the rest.
+for {set attempt 1} {1} {incr attempt} {
+  set file [open $swap_file w]
+  dict for {name cell} $candidates {
+    lassign $cell inst db_inst master
+    if {[[$db_inst getMaster] getName] ne $master} {
+      puts $file "$name [[$db_inst getMaster] getName]"
+    }
+  }
+  close $file
+  set scan_text [run_step scan]
+  if {![regexp {vt_recover: scan check failed} $scan_text]} break
+  set names [regexp -all -inline -line {^vt_recover: revert (\S+)$} $scan_text]
+  if {![llength $names] || $attempt == 3} {
+    fail "scan timing fails after the swaps"
+  }
+  foreach {line name} $names {
+    lassign [dict get $candidates $name] inst db_inst master
+    $db_inst swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
+# results
+set finish [timing_figures]
+set changes {}
+dict for {name cell} $candidates {
+  lassign $cell inst db_inst master
+  set now [[$db_inst getMaster] getName]
+  if {$now ne $master} {
+    regexp {_ASAP7_75t_(L|SL)$} $master -> from
+    regexp {_ASAP7_75t_(R|L)$} $now -> to
+    dict incr changes "$from to $to"
+  }
+}
+report_flavours after [flavour_count]
+report_timing_figures "func after" $finish
+dict for {change cells} $changes {
+  puts "vt_recover: $change: $cells cells"
+}
+puts "vt_recover: [tcl::mathop::+ 0 {*}[dict values $changes]] cells swapped"
+
+if {[llength [timing_failures $finish $start $setup_bound]]} {
+  fail [format "func timing after the swaps: setup %.2f ps against %.2f ps, hold %.2f ps against %.2f ps" \
+          [dict get $finish setup] $setup_bound [dict get $finish hold] [dict get $start hold]]
+}
+write_db $output
+puts "vt_recover: wrote $output"
