@@ -180,8 +180,9 @@ runs are those of the testbench document, and a test marked planned does not exi
        word edge into a one-word skew.
      - Full positions (24 word + sample) are recorded, and their difference is rounded to whole
        words.
-     - Bench ``+test=replay`` and ``+test=phases``. Planned: a case with one lane's peak one sample
-       across a word edge, checking ``LANE_SKEW``.
+     - Bench ``+test=phases`` (lane 1 realigned by a burst whose lane 1 peak is sample 23 of the
+       word before the start word, ``LANE_SKEW`` read back, every later burst compared) and
+       ``+test=replay``.
    * - S4
      - Skew correction too late for its burst
      - serious
@@ -206,9 +207,10 @@ runs are those of the testbench document, and a test marked planned does not exi
      - The lane's error partial is masked from the reset until the last damaged word has passed,
        the full latency from ``raw_data`` to ``ted_err`` after the restart. The sign-bit mask of
        the correlator stays immediate.
-     - Bench ``+test=reset_adc`` checks the held lane's zero mask and the bursts after the reset.
-       Planned: a check that no error partial of a damaged word reaches the tracker, since the
-       burst in progress is checked only up to the reset.
+     - Bench ``+test=reset_adc``. One converter reset per lane falls on a known clock of a burst's
+       output. The held lane's words must stop at the model's last word, and the other lanes must
+       finish the burst with the model's symbols, which change if a partial of the held lane
+       reaches the tracker. ``ted_valid`` itself is not visible at the ports.
 
 One point was examined and found not to be a fault. The output budgets count from the mean clock
 arrival at the registers, so the 600 ps core insertion does not eat into the 385 ps symbol and

@@ -29,6 +29,11 @@ ALL_RESET_SPAN = 46
 ADC_RESET_SEEN = 2
 ADC_RESET_SPAN = 26
 
+# A converter reset timed from a burst's output falls inside a known core clock, which the top
+# sees ADC_RESET_SEEN clocks later. It holds the lane from the second clock after that.
+HOLD_AFTER_SEEN = 2
+RESET_INTO_OUTPUT = 150
+
 # burst placement, in words
 GAP_AFTER_LAST = 16
 GAP_AFTER_FIRST = 72
@@ -39,8 +44,14 @@ DRAIN = 160
 # short bursts added to close_windows, so that the 8-bit BURST_COUNT passes 64
 TRAIN_BURSTS = 60
 
-# ring accesses take about 24 ring clocks, 250 core clocks, each
+# Ring accesses take about 24 ring clocks, 250 core clocks, each. A read samples its register
+# within about 120 core clocks of its start, and the bench's start is known to some 16 clocks.
 RING_ACCESS_CLOCKS = 250
+RING_READ_SAMPLED = 120
+RING_READ_MARGIN = 16
+
+# ring resets, one per ring clock of a write and its response
+RING_RESETS = 20
 
 # top registers
 CORR_THR = 0x00
@@ -66,6 +77,7 @@ LANE_SCRATCH = 0x03
 LANE_UNASSIGNED = 0x20
 
 ALL_ALIGNED = 0xAA
+LANE_STATES = {"stopped": 0, "unaligned": 1, "aligned": 2}
 RESET_REGS = corr.Registers()
 RESET_CONFIG = tracker.Config()
 
@@ -113,6 +125,7 @@ class Entry:
     present: bool = True
     gains: tuple = None
     late: int = 0
+    lane_shift: tuple = None
 
     @property
     def start(self):
@@ -128,6 +141,18 @@ class Entry:
             gains = self.gains
         return channel.Burst(self.onu, self.start_word, self.offset, self.words * 12, self.ppm, self.amplitude,
                              gains)
+
+
+@dataclass
+class Reset:
+    kind: str
+    word: int
+    burst: Entry = None
+    clocks: int = 0
+
+    @property
+    def timed(self):
+        return self.burst is not None
 
 
 @dataclass
@@ -162,11 +187,28 @@ class Case:
     readback: tuple = None
     preamble: object = None
     peak_reads: bool = False
+    lane_reads: list = field(default_factory=list)
+    word_edge: Entry = None
 
     def scenario(self):
         rng = np.random.default_rng(self.seed + 7919)
         bursts = [entry.burst(rng) for entry in self.entries if entry.present]
         return channel.Scenario(self.name, self.words, self.seed, bursts, self.noise, preamble=self.preamble)
+
+    def stream(self):
+        """Converter samples, with the lanes of a burst that has a lane shift moved against the others."""
+        stream = channel.synthesize(self.scenario())
+        margin = 2 * channel.PULSE_SPAN * channel.SAMPLES_PER_SYMBOL + channel.SAMPLES_PER_WORD
+        for entry in self.entries:
+            if not entry.present or entry.lane_shift is None:
+                continue
+            first = int(entry.start) - margin
+            last = int(entry.start) + entry.words * channel.SAMPLES_PER_WORD + margin
+            for lane, shift in enumerate(entry.lane_shift):
+                if shift:
+                    samples = stream.samples[lane]
+                    samples[first:last] = samples[first - shift:last - shift].copy()
+        return stream
 
 
 class Timeline:
@@ -176,18 +218,19 @@ class Timeline:
         self.case = case
         self.rng = np.random.default_rng(case.seed + 104729)
 
-    def add(self, onu, start_word, words, ppm=0.0, offset=None, amplitude=None, present=True, gains=None, late=0):
+    def add(self, onu, start_word, words, ppm=0.0, offset=None, amplitude=None, present=True, gains=None, late=0,
+            lane_shift=None):
         if offset is None:
             offset = float(self.rng.uniform(2.0, 21.0))
         if amplitude is None:
             amplitude = float(self.rng.uniform(10.0, 15.0))
-        entry = Entry(onu, int(start_word), offset, int(words), ppm, amplitude, present, gains, int(late))
+        entry = Entry(onu, int(start_word), offset, int(words), ppm, amplitude, present, gains, int(late), lane_shift)
         self.case.entries.append(entry)
         return entry
 
     def span(self, entry):
         """First and last word (F, L) of a placed burst, as the correlator and squelch find them."""
-        stream = channel.synthesize(self.case.scenario())
+        stream = self.case.stream()
         samples = stream.samples.reshape(channel.LANES, -1, channel.SAMPLES_PER_WORD).astype(np.int16)
         raw = corr.RawStream(samples, np.zeros(samples.shape[:2], dtype=bool))
         peaks = corr.word_peaks(raw)
@@ -232,20 +275,28 @@ def case_workload():
 
 
 def case_phases():
-    case = Case("phases", 12, 3600, phases=(20, 480, 940, 250), delays=(1, 1, 0, 2),
+    case = Case("phases", 12, 3900, phases=(20, 480, 940, 250), delays=(1, 1, 0, 2),
                 note="lane clocks near 0, 0.5 and 1 cycle, lane 2 one word early and lane 3 one word late, "
-                     "converter gains 25% apart")
+                     "converter gains 25% apart, lane 1 reset and realigned on a burst whose lane 1 preamble "
+                     "starts one sample before a word edge")
     line = Timeline(case)
     line.add(0x02, 60, 50)
 
     # YI and YQ gains far apart, so a squelch that takes one lane's magnitudes for the other's is a word off
     gains = (1.1, 0.9, 1.25, 0.75)
-    for onu, ppm, amplitude in ((0x20, 15.0, 8.0), (0x21, -30.0, 9.0), (0x22, 55.0, 10.0)):
+    first = line.add(0x20, line.next_start(), 1000, 15.0, amplitude=8.0, gains=gains)
+    case.lane_reads.append((first.start_word + 600, (LANE_STATE, LANE_SKEW)))
+
+    # Lane 1 is reset in a gap and realigned by the next burst, whose lane 1 signal comes one sample
+    # early. Its lane peak is then sample 23 of the word before the burst start at sample 0.
+    reset_word = line.output_end() + 40
+    case.resets.append(Reset("adc1", reset_word))
+    case.lane_reads.append((reset_word + 80, (LANE_STATE,)))
+    case.word_edge = line.add(0x23, reset_word + CLEAR_AFTER_RESET + 40, 50, offset=0.0, lane_shift=(0, -1, 0, 0))
+    case.lane_reads.append((case.word_edge.start_word + 100, (LANE_STATE, LANE_SKEW)))
+
+    for onu, ppm, amplitude in ((0x21, -30.0, 9.0), (0x22, 55.0, 10.0)):
         line.add(onu, line.next_start(), 1000, ppm, amplitude=amplitude, gains=gains)
-    case.ring = [
-        RingOp(1500, 0, "r", LANE_STATE, ALL_ALIGNED),
-        RingOp(1500, 0, "rx", LANE_SKEW, 0x00),
-    ]
     return case
 
 
@@ -335,11 +386,11 @@ def reset_segments(name, seed, kind):
     line.add(0x09, 60, 50)
     hit = line.add(0x70, line.next_start(), 600, 30.0)
     reset_word = hit.start_word + 300
-    case.resets.append((kind, reset_word))
+    case.resets.append(Reset(kind, reset_word))
     line.add(0x0A, max(reset_word + CLEAR_AFTER_RESET, line.next_start()), 50)
     line.add(0x71, line.next_start(), 600, -30.0)
     reset_word = line.output_end() + 60
-    case.resets.append((kind, reset_word))
+    case.resets.append(Reset(kind, reset_word))
     line.add(0x0B, reset_word + CLEAR_AFTER_RESET, 50)
     line.add(0x72, line.next_start(), 600, 60.0)
     return case
@@ -347,17 +398,18 @@ def reset_segments(name, seed, kind):
 
 def case_reset_adc():
     case = Case("reset_adc", 19, 4700, phases=(120, 360, 600, 840),
-                note="each converter reset alone, in a burst's output and in a gap")
+                note="each converter reset alone, in a burst's output on a clock counted from its first word, "
+                     "and in a gap")
     line = Timeline(case)
     line.add(0x0C, 60, 50)
     for lane in range(channel.LANES):
         hit = line.add(0x80 + 2 * lane, line.next_start(), 260, 25.0 * (lane - 1.5))
-        reset_word = hit.start_word + OUTPUT_LAG + 150
-        case.resets.append((f"adc{lane}", reset_word))
+        case.resets.append(Reset(f"adc{lane}", hit.start_word + OUTPUT_LAG, hit, RESET_INTO_OUTPUT))
+        reset_word = hit.start_word + OUTPUT_LAG + RESET_INTO_OUTPUT
         line.add(0x10 + lane, max(reset_word + CLEAR_AFTER_RESET, line.next_start()), 50)
         line.add(0x81 + 2 * lane, line.next_start(), 150, -20.0)
         reset_word = line.output_end() + 40
-        case.resets.append((f"adc{lane}", reset_word))
+        case.resets.append(Reset(f"adc{lane}", reset_word))
         line.add(0x14 + lane, reset_word + CLEAR_AFTER_RESET, 50)
     line.add(0x90, line.next_start(), 150, 5.0)
     return case
@@ -365,13 +417,14 @@ def case_reset_adc():
 
 def case_reset_ring():
     case = Case("reset_ring", 20, 5500, phases=(80, 320, 560, 800),
-                note="ring resets in traffic, one per ring clock of a lane register write")
+                note="ring resets, one per ring clock of a lane register write, the first ones in traffic")
     line = Timeline(case)
     line.add(0x0D, 60, 50)
     for onu, ppm in ((0xA0, 0.0), (0xA1, 45.0), (0xA2, -45.0), (0xA3, 20.0)):
         line.add(onu, line.next_start(), 1250, ppm)
-    for k in range(16):
-        case.resets.append(("ring", 300 + 320 * k))
+    # Each reset takes about 550 clocks, so the later ones run past the last burst.
+    for k in range(RING_RESETS):
+        case.resets.append(Reset("ring", 300 + 260 * k))
     return case
 
 
@@ -428,7 +481,7 @@ class Segment:
 
 def segments(case):
     """Parts of a case between core resets, each with the bench's estimate of the word tags."""
-    cuts = [(word, kind) for kind, word in case.resets if kind in ("core", "all")]
+    cuts = [(reset.word, reset.kind) for reset in case.resets if reset.kind in ("core", "all")]
     bounds = [(0, STREAM_AFTER_TSTAMP + RAW_LATENCY)]
     for word, kind in cuts:
         span = CORE_RESET_SPAN if kind == "core" else ALL_RESET_SPAN
@@ -444,16 +497,37 @@ def segments(case):
     return parts
 
 
-def lane_plans(case, segment, offset):
+def output_anchor(burst):
+    """Cycle of a forwarded burst's first word on the symbol outputs, which timed resets count from."""
+    return burst.first + system.VALID_AFTER_F + system.LANE_SYM_LATENCY + 1
+
+
+def lane_plans(case, segment, offset, anchors=None):
+    """Lane offsets and reset spans. Timed resets are left out when no anchors are given."""
     plans = []
     for lane in range(channel.LANES):
         resets = []
-        for kind, word in case.resets:
-            if kind == f"adc{lane}" and segment.first_word <= word < segment.end_word:
-                first = word + offset - RAW_LATENCY + ADC_RESET_SEEN
+        for reset in case.resets:
+            if reset.kind != f"adc{lane}" or not segment.first_word <= reset.word < segment.end_word:
+                continue
+            if not reset.timed:
+                first = reset.word + offset - RAW_LATENCY + ADC_RESET_SEEN
                 resets.append((first, first + ADC_RESET_SPAN))
+            elif anchors is not None:
+                # The model holds a lane from the first tag of its reset span, the top from the second
+                # clock after it sees the reset, so the span of a timed reset starts at the hold.
+                seen = anchors[id(reset)] + reset.clocks + ADC_RESET_SEEN
+                resets.append((seen + HOLD_AFTER_SEEN, seen + ADC_RESET_SPAN))
         plans.append(system.LanePlan(offset + case.delays[lane], resets))
     return plans
+
+
+def timed_resets(case, segment):
+    return [reset for reset in case.resets if reset.timed and any(entry is reset.burst for entry in segment.entries)]
+
+
+def entry_index(entries, entry):
+    return next(index for index, other in enumerate(entries) if other is entry)
 
 
 def descriptors(entries, offset, shift=0, early=False):
@@ -474,8 +548,23 @@ def model_segment(case, stream, segment, shift=0, early=False, offset_change=0, 
     for index, onu, value in case.table_writes:
         if segment.first_word == 0:
             table_writes.append((case.ring[0].word + offset + index * RING_ACCESS_CLOCKS, onu, value))
-    model = system.System([stream.words(lane) for lane in range(channel.LANES)], lane_plans(case, segment, offset),
-                          descriptors(segment.entries, offset, shift, early), cycles, table_writes=table_writes)
+    words = [stream.words(lane) for lane in range(channel.LANES)]
+    announced = descriptors(segment.entries, offset, shift, early)
+
+    # Timed resets count from their burst's output, which a first plan without them gives.
+    anchors = {}
+    timed = timed_resets(case, segment)
+    if timed:
+        draft = system.System(words, lane_plans(case, segment, offset), announced, cycles, table_writes=table_writes)
+        draft.plan()
+        for reset in timed:
+            burst = draft.bursts[entry_index(segment.entries, reset.burst)]
+            if not burst.forwarded:
+                raise ValueError(f"{case.name}: the burst that times a {reset.kind} reset is not forwarded")
+            anchors[id(reset)] = output_anchor(burst)
+
+    model = system.System(words, lane_plans(case, segment, offset, anchors), announced, cycles,
+                          table_writes=table_writes)
     if replay:
         model.run()
     else:
@@ -524,6 +613,39 @@ def check_detections(case, segment, model, offset):
     return problems
 
 
+def check_timed_resets(case, segment, model):
+    """A timed reset must hold its lane inside its burst's output, which goes on in the other lanes."""
+    problems = []
+    for reset in timed_resets(case, segment):
+        burst = model.bursts[entry_index(segment.entries, reset.burst)]
+        anchor = output_anchor(burst)
+        lane = int(reset.kind[len("adc"):])
+        hold = anchor + reset.clocks + ADC_RESET_SEEN + HOLD_AFTER_SEEN
+        if any(not words or words[0].cycle != anchor for words in burst.words):
+            problems.append(f"burst of ONU {burst.onu:02x} does not start on its anchor")
+        elif burst.words[lane][-1].cycle != hold + system.LANE_SYM_LATENCY:
+            problems.append(f"the {reset.kind} reset does not end lane {lane} of burst {burst.onu:02x} at its hold")
+        elif min(len(words) for index, words in enumerate(burst.words) if index != lane) <= len(burst.words[lane]):
+            problems.append(f"burst of ONU {burst.onu:02x} ends before the {reset.kind} reset")
+    return problems
+
+
+def check_word_edge(case, segment, model):
+    """The word-edge burst aligns its shifted lane from a lane peak one sample before its start word."""
+    entry = case.word_edge
+    if entry is None or not any(other is entry for other in segment.entries):
+        return []
+    detection = model.bursts[entry_index(segment.entries, entry)].detection
+    lane = next(index for index, shift in enumerate(entry.lane_shift) if shift)
+    if detection is None or not detection.alignment:
+        return [f"burst of ONU {entry.onu:02x} is not an alignment burst"]
+    peak = detection.lane_peaks[lane][1]
+    if detection.start_sample != 0 or peak != detection.position - 1 or detection.applied[lane] != 0:
+        return [f"burst of ONU {entry.onu:02x} starts at sample {detection.start_sample} with lane {lane}'s peak "
+                f"{peak - detection.position:+d} samples away and skew {detection.applied[lane]}"]
+    return []
+
+
 @dataclass
 class Result:
     case: Case
@@ -534,13 +656,15 @@ class Result:
 
 
 def run_case(case, margins=True, strict=True):
-    stream = channel.synthesize(case.scenario())
+    stream = case.stream()
     bursts = []
     models = []
     problems = []
     for segment in segments(case):
         model, offset = model_segment(case, stream, segment)
         problems += check_detections(case, segment, model, offset)
+        problems += check_timed_resets(case, segment, model)
+        problems += check_word_edge(case, segment, model)
         if margins:
             check_margins(case, stream, segment, signature(model, offset))
         models.append((segment, model, offset))
@@ -582,8 +706,11 @@ def write_case(result, directory):
         announced = f", announced at {entry.start_word + entry.late}" if entry.late else ""
         lines.append(f"# burst {index}: onu {entry.onu:02x}, start {entry.start_word} + {entry.offset:.2f} samples"
                      f"{announced}, {entry.ppm:+.0f} ppm, {kind}")
-    for kind, word in case.resets:
-        lines.append(f"reset {kind} {word}")
+    for reset in case.resets:
+        if reset.timed:
+            lines.append(f"reset {reset.kind} {reset.word} {entry_index(case.entries, reset.burst)} {reset.clocks}")
+        else:
+            lines.append(f"reset {reset.kind} {reset.word}")
     for op in case.ring:
         lines.append(op.line())
     (directory / "case.txt").write_text("\n".join(lines) + "\n")
@@ -630,6 +757,39 @@ def build_peak_reads(case, result):
         case.ring.append(RingOp(word, 0, "r", LAST_PEAK_SAMPLE, burst.detection.start_sample))
 
 
+def lane_changes(model):
+    """Changes of the lane states and skews as (tag, lane, state, skew), in order."""
+    changes = []
+    for lane in range(channel.LANES):
+        stops, starts = model.events[lane]
+        changes += [(when, lane, "stopped", 0) for when in stops]
+        changes += [(when, lane, "unaligned", 0) for when in starts]
+        for burst in model.bursts:
+            if burst.detection is not None and burst.detection.applied[lane] is not None:
+                changes.append((burst.first + corr.SKEW_APPLIED, lane, "aligned", burst.detection.applied[lane]))
+    return sorted(changes)
+
+
+def build_lane_reads(case, result):
+    """Read LANE_STATE and LANE_SKEW where the model's values stay put for the whole access."""
+    for word, addresses in case.lane_reads:
+        segment, model, offset = next(part for part in result.models
+                                      if part[0].first_word <= word < part[0].end_word)
+        tag = word + offset + case.delays[0]
+        sampled = tag + (len(addresses) - 1) * RING_ACCESS_CLOCKS + RING_READ_SAMPLED
+        changes = lane_changes(model)
+        if any(tag - RING_READ_MARGIN < when <= sampled + RING_READ_MARGIN for when, _, _, _ in changes):
+            raise ValueError(f"{case.name}: lane states change during the reads at word {word}")
+        lanes = [("stopped", 0)] * channel.LANES
+        for when, lane, name, skew in changes:
+            if when <= tag:
+                lanes[lane] = (name, skew)
+        state = sum(LANE_STATES[name] << (2 * lane) for lane, (name, _) in enumerate(lanes))
+        skew = sum((value & 3) << (2 * lane) for lane, (_, value) in enumerate(lanes))
+        for address in addresses:
+            case.ring.append(RingOp(word, 0, "r", address, state if address == LANE_STATE else skew))
+
+
 def build(case_builder, margins=True, strict=True):
     case = case_builder()
     result = run_case(case, margins, strict)
@@ -637,6 +797,9 @@ def build(case_builder, margins=True, strict=True):
         build_ring_readback(case, result)
     if case.peak_reads:
         build_peak_reads(case, result)
+    if case.lane_reads:
+        build_lane_reads(case, result)
+    case.ring.sort(key=lambda op: op.word)
     return result
 
 

@@ -30,6 +30,10 @@ module amethyst_str_tb;
   localparam int RESET_REACH  = 96;
   localparam int HOLD_LATENCY = 20;
 
+  // A converter reset that falls inside core clock c is in the top's raw input register in clock
+  // c + 2, the lane's dly_valid and err_en are 0 from c + 4, and its mask is 0 from c + 15.
+  localparam int HOLD_MASK_CLOCKS = 15;
+
   // A ring node leaves reset on the third ring clock edge after ring_rst_n rises, through its
   // synchronizer, and a frame byte sent earlier is lost. The first access after a ring reset is
   // sent in the first ring clock that the node can take.
@@ -124,6 +128,8 @@ module amethyst_str_tb;
   int         reset_total = 0;
   string      reset_kind   [MAX_RESETS];
   int         reset_word   [MAX_RESETS];
+  int         reset_burst  [MAX_RESETS];
+  int         reset_clocks [MAX_RESETS];
   int         ring_total = 0;
   int         ring_word    [MAX_RING];
   int         ring_node    [MAX_RING];
@@ -148,6 +154,7 @@ module amethyst_str_tb;
   bit     reset_hits_bursts   [MAX_RESETS];
   longint held_from  [LANES];
   longint held_until [LANES];
+  longint burst_output_cycle [MAX_BURSTS];
 
   // results
   longint symbols_counted         = 0;
@@ -198,8 +205,9 @@ module amethyst_str_tb;
       stream_delay[l] = 0;
     end
     for (int i = 0; i < MAX_BURSTS; i++) begin
-      burst_start[i] = -1;
-      burst_seen[i]  = 1'b0;
+      burst_start[i]        = -1;
+      burst_seen[i]         = 1'b0;
+      burst_output_cycle[i] = -1;
       for (int l = 0; l < LANES; l++) begin
         burst_count[i][l] = -1;
       end
@@ -232,9 +240,11 @@ module amethyst_str_tb;
         burst_count[a][2] = (items == 6) ? d : b;
         burst_count[a][3] = (items == 6) ? e : b;
       end else if (key == "reset") begin
-        items = $sscanf(line, "%s %s %d", key, word, a);
-        reset_kind[reset_total] = word;
-        reset_word[reset_total] = a;
+        items = $sscanf(line, "%s %s %d %d %d", key, word, a, b, c);
+        reset_kind[reset_total]   = word;
+        reset_word[reset_total]   = a;
+        reset_burst[reset_total]  = (items == 5) ? b : -1;
+        reset_clocks[reset_total] = (items == 5) ? c : 0;
         reset_total++;
       end else if (key == "ring") begin
         items = $sscanf(line, "%s %d %d %s %h %h %h", key, a, b, word, hex_a, hex_b, hex_c);
@@ -470,6 +480,9 @@ module amethyst_str_tb;
           match_run();
           in_run     = 1'b1;
           run_length = 0;
+          if (burst_output_cycle[run_burst] < 0) begin
+            burst_output_cycle[run_burst] = cycle;
+          end
         end
         run_hit = burst_hit(run_burst, run_hit_cycle);
         loose = run_hit && cycle >= run_hit_cycle + 4;
@@ -523,12 +536,21 @@ module amethyst_str_tb;
     endtask
   end
 
-  // lanes in step
+  // lanes in step, apart from held lanes
   always @(posedge core_clk) begin
+    int reference;
     if (checking && !g_lane[0].run_hit && !g_lane[1].run_hit && !g_lane[2].run_hit && !g_lane[3].run_hit) begin
-      if (sym_mask[1] != sym_mask[0] || sym_mask[2] != sym_mask[0] || sym_mask[3] != sym_mask[0]) begin
-        fail($sformatf("lane masks differ: %h %h %h %h", sym_mask[0], sym_mask[1], sym_mask[2],
-                       sym_mask[3]));
+      reference = -1;
+      for (int l = 0; l < LANES; l++) begin
+        if (cycle >= held_from[l] && cycle <= held_until[l]) begin
+          continue;
+        end
+        if (reference < 0) begin
+          reference = l;
+        end else if (sym_mask[l] != sym_mask[reference]) begin
+          fail($sformatf("lane masks differ: %h %h %h %h", sym_mask[0], sym_mask[1], sym_mask[2],
+                         sym_mask[3]));
+        end
       end
     end
   end
@@ -821,20 +843,56 @@ module amethyst_str_tb;
   // Converter resets sweep their release through the core clock cycle, a quarter per event.
   int adc_resets = 0;
 
+  // A timed reset falls inside the given clock after its burst's first output word, clear of both
+  // core edges, so the words that the lane loses are known to the clock and the burst is checked
+  // in full on every lane.
+  task automatic fall_in_clock(input int e);
+    int     burst;
+    longint target;
+    burst = reset_burst[e];
+    while (burst_output_cycle[burst] < 0) begin
+      @(posedge core_clk);
+    end
+    target = burst_output_cycle[burst] + longint'(reset_clocks[e]);
+    do begin
+      @(posedge core_clk);
+      #(0.1 * period_ns);
+    end while (cycle < target);
+    if (cycle != target) begin
+      fail($sformatf("converter reset %0d is due in cycle %0d, which has passed", e, target));
+    end
+    #(random_fraction() * 0.8 * period_ns);
+  endtask
+
   task automatic adc_reset_event(input int e, input int lane);
-    @(posedge adc_clk[lane]);
-    #(random_fraction() * period_ns);
+    bit     timed;
+    longint burst_end;
+    timed = reset_burst[e] >= 0;
+    if (timed) begin
+      fall_in_clock(e);
+    end else begin
+      @(posedge adc_clk[lane]);
+      #(random_fraction() * period_ns);
+    end
     adc_rst_n[lane]        = 1'b0;
     reset_assert_cycle[e]  = cycle;
     reset_release_cycle[e] = cycle + 64;
-    reset_hits_bursts[e]   = 1'b1;
+    reset_hits_bursts[e]   = !timed;
     resets_done            = e + 1;
-    held_from[lane]        = cycle + HOLD_LATENCY;
+    held_from[lane]        = cycle + (timed ? HOLD_MASK_CLOCKS : HOLD_LATENCY);
     held_until[lane]       = cycle + 64 + RESET_REACH;
     repeat (ADC_RESET_CLOCKS) @(posedge adc_clk[lane]);
     release_adc(lane, real'(adc_resets % 4) * 0.25 + random_fraction() * 0.25);
     reset_release_cycle[e] = cycle;
     held_until[lane]       = cycle + RESET_REACH;
+
+    // the lane stays held while its burst's replay goes on in the other lanes
+    if (timed) begin
+      burst_end = burst_output_cycle[reset_burst[e]] + longint'(burst_length(reset_burst[e]));
+      if (held_until[lane] < burst_end) begin
+        held_until[lane] = burst_end;
+      end
+    end
     adc_resets++;
   endtask
 
