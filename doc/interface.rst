@@ -58,7 +58,7 @@ Error partial
 
 ``ted_err`` is 16-bit two's complement, the sum over the word's valid symbols of the Mueller-Muller
 partial defined in the plan (section Lane datapath). ``ted_valid`` is high in the clock whose word
-carried both ``trk_ctl.valid`` and ``trk_ctl.err_en``.
+came with ``dly_valid`` high and carried both ``trk_ctl.valid`` and ``trk_ctl.err_en``.
 
 Descriptors
 ~~~~~~~~~~~

@@ -1264,3 +1264,12 @@ per lane, noise of 33 units per lane) on 3,000-clock bursts with start errors up
 ONUs at -100, 0 and +100 ppm with the default seed. No run slips a symbol. The phase error settles
 below 0.05 sample within about 700 clocks, the final step error is within 0.4 ppm, and the gain pair
 changes every 16 clocks until it reaches its steady state (block K1 about 0.067).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 678acb8, whose last changes (the one-hot operand select of the
+Riccati datapath and the per-multiplier innovation registers) came from the top's first
+placement. The back-end runs of both levels start from this RTL. From here on an RTL
+change needs a reason from a report, a review finding or a failing test, and its commit names
+that reason.

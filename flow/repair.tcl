@@ -29,10 +29,23 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 estimate_parasitics -placement
 
 if {$mode eq "func"} {
-  # port buffers and electrical repair
-  # buffer_ports and repair_design pass over scan_en, which this mode holds constant, so its
-  # 4,900 loads would keep one unbuffered net. The case is lifted while its tree is built.
+  # port buffers
+  # The converter data and clocks of the top go straight to the lanes' pins beneath them, and
+  # each lane buffers its own inputs. A port buffer would sit in a channel between the lanes and
+  # turn every short drop into a long horizontal run along the south edge.
+  set lane_feeds [get_nets -quiet {adc*_data* adc*_clk}]
+  if {$design eq "amethyst_str"} {
+    set_dont_touch $lane_feeds
+  }
   buffer_ports -inputs
+  if {$design eq "amethyst_str"} {
+    unset_dont_touch $lane_feeds
+  }
+  buffer_ports -outputs
+
+  # electrical repair
+  # repair_design passes over scan_en, which this mode holds constant, so its 4,900 loads would
+  # keep one unbuffered net. The case is lifted while its tree is built.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
@@ -41,10 +54,6 @@ if {$mode eq "func"} {
   # The margin covers the step from placement estimates to routed parasitics.
   repair_timing -setup -setup_margin 15 -repair_tns 100
 
-  # threshold voltage
-  # Synthesis leaves about 43% of the cells in SLVT, against at most 28%. Cells with slack
-  # to spare go back to higher thresholds and smaller drives, within the setup margin.
-  repair_timing -recover_power 100 -setup_margin 15
   detailed_placement
   estimate_parasitics -placement
 }

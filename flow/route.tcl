@@ -59,7 +59,8 @@ if {$step eq "global"} {
 
 # judgement
 # Detailed routing takes most of the run, so it starts only from a global route without
-# overflow and within 30 ps of setup and 10 ps of hold.
+# overflow and within 40 ps of setup and 10 ps of hold. The ECO round repairs the rest on
+# extracted parasitics.
 foreach report [glob -nocomplain $build/6_1_congestion*.rpt] {
   if {[file size $report]} {
     error "route: global route overflows, see $report"
@@ -69,7 +70,7 @@ estimate_parasitics -global_routing
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "route: global-route slack %.1f ps setup, %.1f ps hold" $setup_slack $hold_slack]
-if {$setup_slack < -30 || $hold_slack < -10} {
+if {$setup_slack < -40 || $hold_slack < -10} {
   error "route: timing too far from closure for detailed routing"
 }
 

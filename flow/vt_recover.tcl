@@ -290,6 +290,30 @@ foreach {from to factor} {SL L 0.3 L R 0.4} {
   }
 }
 
+# slews
+# A higher threshold drives its load more slowly. Swapped cells whose output nets would come
+# within 20 ps of the kit's 320 ps transition limit go back to their first flavour.
+set slew_back 0
+dict for {name cell} $candidates {
+  lassign $cell inst db_inst master
+  if {[[$db_inst getMaster] getName] eq $master} continue
+  set slow 0
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if {$pin ne "" && [get_property $pin slew_max] > 300.0} {
+        set slow 1
+      }
+    }
+  }
+  if {$slow} {
+    $db_inst swapMaster [[ord::get_db] findMaster $master]
+    incr slew_back
+  }
+}
+puts "vt_recover: $slew_back cells put back for their slew"
+
 # scan check
 # Cells that the scan session names go back to their first flavour, and the check runs
 # again on the rest.
