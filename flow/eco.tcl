@@ -67,7 +67,12 @@ foreach inst [$block getInsts] {
 # repair
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+  # Rebuffering stops with RSZ-0074 where a net's global route does not reach all its pins, as
+  # on the routed top. Setup is then repaired by sizing and VT swaps alone.
+  if {[catch {repair_timing -setup -setup_margin 5 -skip_buffer_removal} message]} {
+    puts "eco: $message, setup repaired by sizing"
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal -sequence "vt_swap,sizeup,swap"
+  }
 }
 repair_timing -hold -hold_margin 10
 

@@ -15,3 +15,9 @@ lane_route_2,str_lane,eco,,,-14.4,,,6793,38d5bec,second scan round with one site
 lane_route_2,str_lane,signoff,3.8,0,-25.3,,0,6744,c93fa75,SIGNOFF FAIL on slack alone (scan hold); 25 of 26 checks pass; IR 0.68%; recorded in runs/signoff.csv
 top_place_1,amethyst_str,place,-106.9,-11920,48.1,,,59033,5dd43f7,ideal clocks; Riccati operand select and tracker gain multiplies fail
 top_place_2,amethyst_str,place,0.2,0,24.7,,,58723,678acb8,one-hot Riccati operand select; innovation copies; SDFH sizing; 74611 cells after synthesis
+lane_route_3,str_lane,repair,18.2,0,10.3,,,6801,43e917f,ring root delayed 8 buffers to the core registers' mean; output port buffers; no power recovery before routing
+lane_route_3,str_lane,groute,10.8,0,11.6,0,,6802,43e917f,global-route parasitics after repair
+lane_route_3,str_lane,route,,,,0,0,6802,43e917f,detailed route 19 min on 8 threads
+lane_route_3,str_lane,eco,-4.9,,7.5,,,6802,43e917f,extracted SS and FF; func one cell changed and 68 nets rerouted; scan nothing to repair
+lane_route_3,str_lane,vt,25.3,0,7.5,,,6802,43e917f,25758 cells swapped; SLVT 41.9% to 0.6%
+lane_route_3,str_lane,signoff,25.3,0,3.5,,0,6802,43e917f,every check passes but record (run 2's figures); pending row for slack removed

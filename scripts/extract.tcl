@@ -28,8 +28,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# netlist without taps and fillers, which have no simulation model
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
 file mkdir $::env(OUT)
-write_verilog $::env(OUT)/$design.v
+write_verilog -remove_cells $physical $::env(OUT)/$design.v
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $::env(OUT)/$design.spef
