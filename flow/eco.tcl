@@ -137,7 +137,16 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/6_3_congestion_$mode.rpt
-detailed_route -output_drc $build/6_3_eco_drc_$mode.rpt -verbose 1
+# The router can stop with DRT-1231 where a changed cell takes a neighbour's only pin access,
+# as on the routed top. The round is then dropped, the database stays as it was routed, and
+# its misses go to sign-off as they are.
+if {[catch {detailed_route -output_drc $build/6_3_eco_drc_$mode.rpt -verbose 1} message]} {
+  puts "eco: detailed route stopped ($message), the $mode round is not applied"
+  if {$mode eq "func"} {
+    file copy -force $start $build/6_3_eco.odb
+  }
+  exit
+}
 report_design_area
 
 write_db $build/6_3_eco.odb

@@ -126,7 +126,7 @@ if {$top_design eq "amethyst_str"} {
       }
     }
     set register_arrivals {}
-    foreach register [all_fanin -to $inputs -startpoints_only -only_cells] {
+    foreach register [get_fanin -to $inputs -startpoints_only -only_cells] {
       foreach clock_pin [get_pins -of_objects $register -filter "is_clock == 1"] {
         set arrival [get_property $clock_pin arrival_min_rise]
         if {$arrival ne ""} {
