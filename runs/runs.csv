@@ -21,3 +21,9 @@ lane_route_3,str_lane,route,,,,0,0,6802,43e917f,detailed route 19 min on 8 threa
 lane_route_3,str_lane,eco,-4.9,,7.5,,,6802,43e917f,extracted SS and FF; func one cell changed and 68 nets rerouted; scan nothing to repair
 lane_route_3,str_lane,vt,25.3,0,7.5,,,6802,43e917f,25758 cells swapped; SLVT 41.9% to 0.6%
 lane_route_3,str_lane,signoff,25.3,0,3.5,,0,6802,43e917f,every check passes but record (run 2's figures); pending row for slack removed
+top_route_1,amethyst_str,cts,-162.4,,-125.7,,,59036,43e917f,lanes and SRAMs hung on the register tree; registers at 409 ps mean (SS)
+top_route_1,amethyst_str,repair,14.8,0,-30.4,,,59181,43e917f,func hold misses on three SRAM write-data flops; scan hold +10.3
+top_route_1,amethyst_str,groute,-33.5,-424,0.1,0,,59264,43e917f,no overflow once the converter feeds have no port buffers
+top_route_1,amethyst_str,route,,,,0,0,59264,43e917f,detailed route 47 min on 8 threads
+top_route_1,amethyst_str,eco,-23.6,-218,-10.4,,,59264,43e917f,both rounds stopped with DRT-1231 and were not applied
+top_route_1,amethyst_str,vt,-23.1,,0.8,,,59264,43e917f,18346 cells swapped; SLVT 30.6% to 16.3%

@@ -75,4 +75,5 @@ power-ratio-top: $(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_TOP_VIEW)/amethyst_st
 # README pictures
 .PHONY: pictures
 pictures:
-	PICTURE_DB=$(TOP)/4_place.odb PICTURE_RESOLUTION=0.4 PICTURE_PNG=doc/img/amethyst_str_placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+	PICTURE_DB=$(TOP)/6_final.odb PICTURE_RESOLUTION=0.8 PICTURE_PNG=doc/img/amethyst_str_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+	PICTURE_DB=$(LANE)/6_final.odb PICTURE_RESOLUTION=0.5 PICTURE_PNG=doc/img/str_lane_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl

@@ -2,63 +2,71 @@
 
 Amethyst-STR is the burst-mode symbol timing recovery of one upstream port of a 50G coherent PON OLT. Four converter lanes (XI, XQ, YI, YQ of a DP-QPSK signal) each deliver 24 six-bit samples per clock at 2 samples per symbol. The block finds the start of every ONU burst with a sign-bit correlator, replays the burst through a 64-clock delay line, tracks its timing with a two-state Kalman loop, and hands the MIMO equalizer up to 13 eight-bit symbols per lane per clock with a valid mask. It is built in ASAP7 at 1.042 GHz (0.96 ns) as one top, `amethyst_str`, with four copies of one hardened lane partition, `str_lane`.
 
-![Placed top](doc/img/amethyst_str_placed.png)
+![Routed top](doc/img/amethyst_str_routed.png)
 
-The placed top: four lanes in the south row, the nine regfiles and the ONU table in the north strip, the ring and scan pins on the west edge (top placement of commit 5dd43f7 with the flow's later edits, made by `make pictures`). The routed lane is in `doc/img/str_lane_routed.png` (run lane_route_2).
+The routed top: four lanes in the south row, the nine regfiles and the ONU table in the north strip, the ring and scan pins on the west edge (run top_route_1, tree of commit 87eee7c, made by `make pictures`). The routed lane is in `doc/img/str_lane_routed.png` (run lane_route_3).
 
-**Status: not signed off.** No level has given SIGNOFF PASS yet. The RTL, testbench, model and constraints are complete at full size, both levels are placed, and the lane is routed to GDS. Every open item stands in `signoff/pending` with its figure.
+**Status: the lane is signed off, the top is not.** `str_lane` gives SIGNOFF PASS (run lane_route_3 on the tree of commit 43e917f, recorded in `runs/signoff.csv`). `amethyst_str` is routed to GDS and its whole sign-off run ends in SIGNOFF FAIL (run top_route_1). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/runs.csv`; the run and commit are given for each. The lane's sign-off figures were taken on the tree of commit c93fa75, whose `runs/signoff.csv` records them.
+Figures come from the runs named in `runs/runs.csv` and the run records beside it.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| bench, 12 runs | BENCH PASS | 12 of 12 pass, 2.5 s | signoff bench, e27ce49 | met |
-| valid symbols per lane per 1000 clocks | 11,990 to 12,010 | 12,000 | signoff bench, e27ce49 | met |
-| mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | signoff mutants, e27ce49 | met |
-| mutants, lane (all, control) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, e27ce49 | met |
-| coverage, lines and branches | 90% | 96.5%, 95.6% | signoff coverage, e27ce49 | met |
-| lane whole sign-off | SIGNOFF PASS | FAIL: 25 of 26 checks pass, slack fails | lane_route_2 signoff, c93fa75 | open |
-| lane setup slack, SS / TT / FF | 0 | +3.8, +132.8, +196.7 ps | lane_route_2 signoff, c93fa75 | met |
-| lane hold slack, func, SS / TT / FF | 0 | +15.6, +15.3, +9.8 ps | lane_route_2 signoff, c93fa75 | met |
-| lane hold slack, scan, SS / TT / FF | 0 | -9.9, -19.7, -25.3 ps | lane_route_2 signoff, c93fa75 | missed |
-| lane static IR drop | 1% | 0.68% (4.7 mV) | lane_route_2 signoff, c93fa75 | met |
-| lane DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass | lane_route_2 signoff, c93fa75 | met |
-| lane forwarded clock skew, insertion (SS) | 80 ps, 350 ps | 24 ps, 217 ps | clock_tree.tcl on lane_route_1 | met |
-| lane core_clk insertion (SS) | about 250 ps (plan) | 285 ps, skew 43 ps | clock_tree.tcl on lane_route_1 | met |
-| core_clk flat skew, insertion | 100 ps, 600 ps | not measured (top has no tree) | | open |
-| hold buffers, share of cell area | 8% per level | lane 1.0%, top not repaired | hold_buffer_share.tcl on lane_route_1 | lane met |
-| SLVT share of cells | 28% | lane 39.4%, top 33.8% (placed) | slvt_share.tcl on lane_route_1, top placement | missed |
-| idle over full-load power | 20% | 17.9% (lane, placed parasitics, TT) | power_ratio.tcl on lane_route_1 repair | estimate |
-| lane utilization | 58% | 57.2% at global placement | check_floorplan.tcl in CI, 2b5c1d4 | met |
-| lane cells | plan 24,000 | 49,058 logic cells | lane_route_1 signoff (size passes) | over plan |
-| top cells of its own | plan 18,000, limit 54,000 | 76,394 after synthesis | top synthesis, 5dd43f7 | missed |
-| top placed setup slack at SS | -48 ps (5% of the period) | -107 ps, ideal clocks | top placement, 5dd43f7 | missed |
-| scan chains flush | every chain | lane 4 chains, top 20 chains, no wrong bit | scan_flush.py on lane_route_1 and top placement | met |
-| top static IR drop | 2% | not measured | | open |
-| top DRC, LVS | no error beyond a stock block's | not run, top not routed | | open |
+| bench, 12 runs | BENCH PASS | 12 of 12 pass at both levels | signoff bench, ffcf4dd | met |
+| valid symbols per lane per 1000 clocks | 11,990 to 12,010 | 12,000 | signoff bench, ffcf4dd | met |
+| mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | signoff mutants, ffcf4dd | met |
+| mutants, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane_route_3 sign-off, 43e917f | met |
+| coverage, top, lines and branches | 90% | 96.4%, 95.5% | signoff coverage, ffcf4dd | met |
+| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | lane_route_3 sign-off, 43e917f | met |
+| lane setup slack, SS / TT / FF | 0 | +25.3, +140.4, +191.6 ps | lane_route_3 sign-off, 43e917f | met |
+| lane hold slack, func, SS / TT / FF | 0 | +25.2, +21.7, +10.4 ps | lane_route_3 sign-off, 43e917f | met |
+| lane hold slack, scan, SS / TT / FF | 0 | +28.3, +13.4, +3.5 ps | lane_route_3 sign-off, 43e917f | met |
+| lane static IR drop | 1% | 0.78% (5.5 mV) | lane_route_3 sign-off, 43e917f | met |
+| lane DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass | lane_route_3 sign-off, 43e917f | met |
+| lane utilization | 58% | 61.3% routed (57.2% at global placement) | lane_route_3 sign-off | over plan |
+| lane forwarded clock skew, insertion (SS) | 80 ps, 350 ps | 20.0 ps, 198.5 ps | clock_tree.tcl on lane_route_3 | met |
+| lane core_clk skew, insertion (SS) | 100 ps, 600 ps | 25.5 ps, 257.0 ps | clock_tree.tcl on lane_route_3 | met |
+| hold buffers, share of cell area | 8% per level | lane 0.73%, top 1.13% | hold_buffer_share.tcl on lane_route_3, top_route_1 | met |
+| SLVT share of cells | 28% | lane 0.57%, top 16.27% | slvt_share.tcl on lane_route_3, top_route_1 | met |
+| idle over full-load power | 20% | lane 17.1% (4.13 of 24.2 mW, TT), top not measured (the routed top's power run had not ended) | power_ratio.tcl on lane_route_3, top_route_1 | lane met, top open |
+| scan chains flush | every chain | lane 4 chains, no wrong bit; top 20 chains, not measured on the routed top (its flush had not ended) | scan_flush.py on lane_route_3, top_route_1 | lane met, top open |
+| lane cells | plan 24,000, limit 1.5 x 48,000 | 49,058 logic cells | lane_route_3 sign-off | over plan |
+| top cells of its own | plan 18,000, limit 54,000 | 74,611 after synthesis | top_place_2, 678acb8 | missed |
+| top placed setup slack at SS | -48 ps | +0.2 ps, ideal clocks | top_place_2, 678acb8 | met |
+| top whole sign-off | SIGNOFF PASS | FAIL: 9 checks pass; slack, size, electrical, clocks, macros, lvs, ir and rtl fail on their own; the rest failed only on pending rows written before the top was routed, since rewritten | top_route_1 sign-off, 87eee7c | open |
+| top setup slack, SS / TT / FF | 0 | -23.1, +164.4, +216.0 ps | top_route_1 sign-off, 87eee7c | missed |
+| top hold slack, func / scan, worst corner | 0 | -0.9 ps, -1.4 ps (FF) | top_route_1 sign-off, 87eee7c | missed |
+| top static IR drop | 2% | 2.67% VDD, 2.57% VSS | top_route_1 sign-off, 87eee7c | missed |
+| top DRC, routing | no error beyond a stock block's | 0 DRC violations, 0 router violations | top_route_1 sign-off, 87eee7c | met |
+| top LVS | pass | one short into u_lane1, against a lane LEF newer than the routing | top_route_1 sign-off, 87eee7c | missed |
+| core_clk flat, from the top pin (SS) | skew 100 ps, insertion 600 ps | skew 190.2 ps, insertion 521.6 ps | clock_tree.tcl on lane_route_3 and top_route_1 | skew missed |
+| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | -28.2 ps at SS (regfile 2) | clock_tree.tcl on top_route_1 | missed |
+| flat timing across the hierarchy | 0 | setup -133.0 ps (SS), hold -78.8 ps func and -226.2 ps scan | flat_timing.tcl on lane_route_3 and top_route_1 | missed |
 
-Run lane_route_1 rested on a placement built from an older synthesis than the committed RTL; run lane_route_2 rebuilt it from the current netlist and is recorded in `runs/lane_route_2.rst`. The target-script figures marked lane_route_1 were taken on that earlier database. The SRAMs have only a typical view, so top figures that depend on them are estimates.
+The lane figures were taken on the tree of commit 43e917f (lane sign-off recorded in `runs/signoff.csv` at e58460b), the top's on the tree of 87eee7c. Run records: `runs/top_place_2.rst`, `runs/lane_route_3.rst`, `runs/top_route_1.rst`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
 
 ## What is closed and open
 
-Closed at this commit: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`, findings R1 to R17 and the second review's S1 to S6), the bit-exact reference model (`model/`), the whole RTL at full size (`rtl/`), the self-checking testbench with 12 runs (`tb/`), the four-state reset run, constraints for both modes at both levels (`constraints/`), synthesis and the flow's own stages through placement at both levels, and the lane through clock tree, repair, routing and GDS.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`, R1 to R17 and S1 to S6, each with its test), the bit-exact reference model (`model/`), the whole RTL at full size (`rtl/`, frozen at 678acb8 as `doc/plan.rst` states), the self-checking testbench with 12 runs (`tb/`), the four-state reset run, constraints for both modes at both levels (`constraints/`), the flow from synthesis to GDS at both levels (`flow/`), the lane's sign-off (SIGNOFF PASS), the placed top's setup bar, coverage in CI, and the `make signoff` and `make handoff` targets.
 
-Open: routing, views and GDS of the top; a whole sign-off run of the top; the top's placed setup slack and size; the lane's scan-shift hold (the scripted ECO round stops with DRT-1231); the SLVT share at both levels; flat timing and the core clock tree across the hierarchy; static IR drop; the `make signoff` target; RTL freeze. Each stands in `signoff/pending`.
+Open, each in `signoff/pending` with its figure: the top's setup (-23.1 ps) and hold (-1.4 ps), whose ECO rounds stop with DRT-1231; the top's size (74,597 cells against 54,000); port buffers on the converter data and 15 slow pins; the top's clock skew and slew, and the SRAMs' early clock (R14); the lane LEF and the short it brings, since the top was routed before the lane's VT recovery; the top's IR drop; the RTL comparison of the top; and flat timing across the hierarchy.
+
+Noticed and not yet acted on: `make` now redoes the lane from detailed routing and the top from its floorplan, since the routing gate and the lane views changed after these runs; the lane's routed database would come out the same (global routing was seen to repeat byte for byte). The top's figures were made with stages run by hand in the make's order, from the lane views of run lane_route_2 through repair and of lane_route_3 from the ECO on.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. It runs:
 
-- `signoff run --only lock,design,bench,mutants` on both levels;
+- `signoff run --only lock,design,bench,mutants` on both levels, and `--only coverage` on the top;
 - the lane's flow through global placement (synthesis, floorplan, power grid, placement), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed lane and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl`, which holds the placed lane and the flow's settings to the floorplan and scan targets.
 
-On this machine a clean clone took 14 to 19 minutes with 15 cores (856 s at commit f3c6fbe). The flow and target scripts are run by `make place-lane`, `make place-top`, `make lane-views`, the back-end targets of `flow/backend.mk` and `make -k targets` (`scripts/targets.mk`).
+A clean clone took 23 minutes 44 seconds at commit 43e917f while two back-end runs shared the machine, over the 20-minute aim. `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
 
-Tools the project needs, all on the `chip` machine: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, and Python 3.11 with numpy for the model.
+Tools the project needs, all on the `chip` machine: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, and Python 3.11 with numpy for the model.
 
 ## Layout of the repository
 
