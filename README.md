@@ -41,8 +41,8 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | top static IR drop | 2% | 2.67% VDD, 2.57% VSS | top_route_1 sign-off, 87eee7c | missed |
 | top DRC, routing | no error beyond a stock block's | 0 DRC violations, 0 router violations | top_route_1 sign-off, 87eee7c | met |
 | top LVS | pass | one short into u_lane1, against a lane LEF newer than the routing | top_route_1 sign-off, 87eee7c | missed |
-| core_clk flat, from the top pin (SS) | skew 100 ps, insertion 600 ps | skew 190.2 ps, insertion 521.6 ps | clock_tree.tcl on lane_route_3 and top_route_1 | skew missed |
-| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | -28.2 ps at SS (regfile 2) | clock_tree.tcl on top_route_1 | missed |
+| core_clk flat, from the top pin (SS) | skew 100 ps, insertion 600 ps | skew 190.2 ps (116.8 ps at FF), insertion 521.6 ps | clock_tree.tcl on lane_route_3 and top_route_1 | skew missed |
+| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | -23.1 ps at FF (-28.2 ps at SS, regfile 2) | clock_tree.tcl on top_route_1 | missed |
 | flat timing across the hierarchy | 0 | setup -133.0 ps (SS), hold -78.8 ps func and -226.2 ps scan | flat_timing.tcl on lane_route_3 and top_route_1 | missed |
 
 The lane figures were taken on the tree of commit 43e917f (lane sign-off recorded in `runs/signoff.csv` at e58460b), the top's on the tree of 87eee7c. Run records: `runs/top_place_2.rst`, `runs/lane_route_3.rst`, `runs/top_route_1.rst`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
