@@ -64,7 +64,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 - `signoff run --early` on the placed lane and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl`, which holds the placed lane and the flow's settings to the floorplan and scan targets.
 
-A clean clone took 23 minutes 44 seconds at commit 43e917f while two back-end runs shared the machine, over the 20-minute aim. `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
+A clean clone took 13 minutes 49 seconds at commit 87eee7c (23 minutes 44 seconds at 43e917f while two back-end runs shared the machine). `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
 
 Tools the project needs, all on the `chip` machine: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, and Python 3.11 with numpy for the model.
 
