@@ -64,7 +64,7 @@ $(LANE_NETLIST): $(call stamp,$(LANE_RTL) designs/str_lane.json flow/str_lane/co
 	mkdir -p $(LANE)
 	$(SYNTH) DESIGN_CONFIG=$(CURDIR)/flow/str_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE) $(CURDIR)/$@ > $(LANE)/synth.log 2>&1 || { tail -30 $(LANE)/synth.log; exit 1; }
 
-$(TOP_NETLIST): $(call stamp,$(TOP_RTL) design.json flow/amethyst_str/config.mk constraints/amethyst_str.func.sdc)
+$(TOP_NETLIST): $(call stamp,$(TOP_RTL) design.json flow/amethyst_str/config.mk flow/amethyst_str/canonicalize.tcl constraints/amethyst_str.func.sdc)
 	rm -rf $(TOP)/results $(TOP)/logs $(TOP)/reports $(TOP)/objects
 	mkdir -p $(TOP)
 	$(SYNTH) DESIGN_CONFIG=$(CURDIR)/flow/amethyst_str/config.mk WORK_HOME=$(CURDIR)/$(TOP) $(CURDIR)/$@ > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }

@@ -38,9 +38,9 @@ detailed_placement
 # The tree builder puts the lanes, the SRAMs and the clock gates on one macro tree balanced
 # against the registers, which clocked the gates 270 ps before their registers. The lanes' and
 # SRAMs' core clock pins are taken off here, and each is hung on the register tree once it is
-# built, at the arrival it needs: a lane its own insertion early (from its SS view) and 20 ps
-# for its buffer, so that lane and top registers arrive together, and an SRAM at least 60 ps
-# at FF ahead of the registers that feed it (130 ps at SS).
+# built, at the arrival it needs: a lane its own insertion (from its SS view) early, so that lane
+# and top registers arrive together, and an SRAM 130 ps at SS (60 ps at FF) ahead of the
+# earliest register in its input cone.
 set lane_insertion 0.0
 if {$design eq "amethyst_str"} {
   set lane_view [open build/flow_str_lane/views/str_lane_SS.lib]
@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
   if {$master in {fakeregfile_64x64 fakeram7_256x32}} {
     set lead 130.0
   } elseif {$master eq "str_lane"} {
-    set lead [expr {$lane_insertion + 20.0}]
+    set lead $lane_insertion
   } else {
     continue
   }
@@ -68,10 +68,14 @@ foreach inst [$block getInsts] {
 # trees
 # LVT buffers keep the lane's core_clk insertion near the 250 ps that the top's trunk allows for.
 repair_clock_inverters
+# At the top, leaves span 30 um at most: in the last top run a few far registers on the
+# tracker's history leaves gave 92 um leaf nets and 135 ps of clock slew at TT.
+set leaf_diameter [expr {$design eq "amethyst_str" ? {-sink_clustering_max_diameter 30} : {}}]
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
+  {*}$leaf_diameter \
   -repair_clock_nets
 
 # constraints on the built trees
@@ -89,85 +93,115 @@ proc register_arrival {clock} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# macro clocks on the register tree
-# Each pin takes the latest tree net within 60 um that is early enough, or the nearest early
-# enough net, through a buffer of its own.
+# macro clock nets
+# The lanes and SRAMs get nets of their own from the core_clk port once the register tree
+# stands, so that every macro pin arrives well before the registers. Each pin then takes delay
+# buffers in front of it, one at a time with the arrival measured at SS, until it reaches its
+# target: a lane its own insertion before the registers' mean, so that lane and top registers
+# arrive together, and an SRAM 130 ps before the earliest register in its input cone.
 if {[llength $hung_clocks] > 0} {
   estimate_parasitics -placement
   set register_mean [register_arrival core_clk]
   puts [format "cts: core registers at %.1f ps mean (SS), lane insertion %.1f ps" $register_mean $lane_insertion]
 
-  # nets of the free core tree, from the port through buffers only
-  set tree_nets [list [[$block findBTerm core_clk] getNet]]
-  set frontier $tree_nets
-  while {[llength $frontier]} {
-    set frontier [lassign $frontier net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        lappend tree_nets $output
-        lappend frontier $output
-      }
-    }
-  }
-
-  set candidates {}
-  foreach net $tree_nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-      lappend candidates [list $net 0.0 [$box xMin] [$box yMin]]
-      continue
-    }
-    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-    lassign [[$driver getInst] getLocation] x y
-    lappend candidates [list $net $arrival $x $y]
-  }
-
-  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set reach [expr {60 * [$block getDbUnitsPerMicron]}]
-  set index 0
+  # targets
+  set macros {}
   foreach {inst iterm lead} $hung_clocks {
     set name [$inst getName]
-    if {![info exists macro_clock($name)]} {
-      set target [expr {$register_mean - $lead}]
-      set pin_box [$iterm getBBox]
-      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      set best ""
-      set best_arrival -1
-      set nearest ""
-      set nearest_distance 1e12
-      foreach candidate $candidates {
-        lassign $candidate tree_net arrival x y
-        if {$arrival > $target} continue
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance <= $reach && $arrival > $best_arrival} {
-          set best $tree_net
-          set best_arrival $arrival
-        }
-        if {$distance < $nearest_distance} {
-          set nearest $tree_net
-          set nearest_distance $distance
-        }
-      }
-      if {$best eq ""} {
-        set best $nearest
-      }
-      set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-      set buffer_net [odb::dbNet_create $block macro_clock_$index]
-      $buffer_net setSigType CLOCK
-      [$buffer findITerm A] connect $best
-      [$buffer findITerm Y] connect $buffer_net
-      $buffer setLocation $pin_x $pin_y
-      $buffer setPlacementStatus PLACED
-      set macro_clock($name) $buffer_net
-      puts [format "cts: %s clocked from %s, target %.1f ps" $name [$best getName] $target]
-      incr index
+    if {[dict exists $macros $name]} {
+      dict with macros $name {lappend pins $iterm}
+      continue
     }
-    $iterm connect $macro_clock($name)
+    if {[[$inst getMaster] getName] eq "str_lane"} {
+      set target [expr {$register_mean - $lead}]
+    } else {
+      set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+      set cone {}
+      foreach register [get_fanin -to $inputs -startpoints_only -only_cells] {
+        if {[get_property $register ref_name] in {str_lane fakeregfile_64x64 fakeram7_256x32}} continue
+        foreach clock_pin [get_pins -quiet -of_objects $register -filter "is_clock == 1"] {
+          set arrival [get_property $clock_pin arrival_max_rise]
+          if {$arrival ne ""} {
+            lappend cone $arrival
+          }
+        }
+      }
+      if {[llength $cone] == 0} {
+        error "cts: no input registers found for $name"
+      }
+      set target [expr {[tcl::mathfunc::min {*}$cone] - $lead}]
+    }
+    dict set macros $name [dict create inst $inst pins [list $iterm] target $target]
+  }
+
+  # one net a macro from the port
+  # A shared net with its Steiner tree reached the far west regfile 77 ps late, since every
+  # branch loads the repeaters of the others. Each macro therefore gets a root buffer at the
+  # port and a net of its own, which the repair of long clock wires then buffers.
+  set port_net [[$block findBTerm core_clk] getNet]
+  set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set index 0
+  dict for {name macro} $macros {
+    set root [odb::dbInst_create $block $root_master macro_clock_root_$index]
+    set macro_net [odb::dbNet_create $block macro_clock_$index]
+    $macro_net setSigType CLOCK
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $macro_net
+    $root setLocation [$port_box xMin] [expr {[$port_box yMin] - 2 * [$block getDbUnitsPerMicron]}]
+    $root setPlacementStatus PLACED
+    foreach iterm [dict get $macro pins] {
+      $iterm connect $macro_net
+    }
+    incr index
+  }
+  # The tree builder stops with CTS-0065 when it is run a second time in a session, so the
+  # macro nets are buffered by the repair of long clock wires instead.
+  estimate_parasitics -placement
+  repair_clock_nets
+
+  # delay in front of each macro
+  # A regfile's two clock pins load 50 fF, so the last stage before a macro is a BUFx8 at its
+  # pins, and BUFx2 delay cells go ahead of it, one at a time, about 15 ps each at SS.
+  set driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set index 0
+  dict for {name macro} $macros {
+    set pins [dict get $macro pins]
+    set target [dict get $macro target]
+    set pin_name "$name/[[[lindex $pins 0] getMTerm] getName]"
+    set pin_box [[lindex $pins 0] getBBox]
+    estimate_parasitics -placement
+    set measured [get_property [get_pins $pin_name] arrival_max_rise]
+    set count 0
+    set driver ""
+    while {$measured < $target - 8.0 && $count < 16} {
+      set master [expr {$driver eq "" ? $driver_master : $delay_master}]
+      set buffer [odb::dbInst_create $block $master macro_clock_delay_$index]
+      set delayed [odb::dbNet_create $block macro_clock_delayed_$index]
+      $delayed setSigType CLOCK
+      if {$driver eq ""} {
+        set feed [[lindex $pins 0] getNet]
+        foreach iterm $pins {
+          $iterm disconnect
+          $iterm connect $delayed
+        }
+        set driver $buffer
+      } else {
+        set feed [[$driver findITerm A] getNet]
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $delayed
+      }
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set measured [get_property [get_pins $pin_name] arrival_max_rise]
+      incr index
+      incr count
+    }
+    puts [format "cts: %s at %.1f ps after %d delay buffers, target %.1f ps" $name $measured $count $target]
   }
   global_connect
 }

@@ -138,10 +138,38 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/6_3_congestion_$mode.rpt
 # The router can stop with DRT-1231 where a changed cell takes a neighbour's only pin access,
-# as on the routed top. The round is then dropped, the database stays as it was routed, and
-# its misses go to sign-off as they are.
-if {[catch {detailed_route -output_drc $build/6_3_eco_drc_$mode.rpt -verbose 1} message]} {
-  puts "eco: detailed route stopped ($message), the $mode round is not applied"
+# as on the routed top, on a net that no edit touched. The wires of every net on the named
+# cell are then destroyed too and the route runs again, twice at most. A round that still
+# stops is dropped: the database stays as it was routed, and its misses go to sign-off.
+set routed 0
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set route_log $build/6_3_eco_route_${mode}_$attempt.log
+  if {![catch {tee -file $route_log {detailed_route -output_drc $build/6_3_eco_drc_$mode.rpt -verbose 1}} message]} {
+    set routed 1
+    break
+  }
+  set log [open $route_log]
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  puts "eco: detailed route stopped ($message) in try $attempt"
+  if {[llength $pins] == 0} break
+  foreach {line pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wires of [$net getName] destroyed for [$inst getName]"
+      }
+    }
+  }
+}
+if {!$routed} {
+  puts "eco: the $mode round is not applied"
   if {$mode eq "func"} {
     file copy -force $start $build/6_3_eco.odb
   }

@@ -30,10 +30,10 @@ estimate_parasitics -placement
 
 if {$mode eq "func"} {
   # port buffers
-  # The converter data and clocks of the top go straight to the lanes' pins beneath them, and
-  # each lane buffers its own inputs. A port buffer would sit in a channel between the lanes and
-  # turn every short drop into a long horizontal run along the south edge.
-  set lane_feeds [get_nets -quiet {adc*_data* adc*_clk}]
+  # The converter data buffers land in the port rows under the lanes, straight between each pin
+  # and its lane pin. The converter clocks go to the lanes unbuffered, since each lane's own tree
+  # starts at its pin and the top has no register on them.
+  set lane_feeds [get_nets -quiet {adc*_clk}]
   if {$design eq "amethyst_str"} {
     set_dont_touch $lane_feeds
   }

@@ -172,6 +172,29 @@ if {[llength $chain_units] != $chains} {
   error "scan: [llength $chain_units] chains built for $chains scan ports"
 }
 
+# chain ends on free clocks
+# A chain's first and last flops are port registers, which sign-off holds near the mean arrival
+# of their clock. At the top a gated group's subtree arrives up to 70 ps early, so each core chain
+# there starts and ends on a unit whose head is clocked by the free tree.
+if {$design eq "amethyst_str"} {
+  for {set chain 0} {$chain < $fast_chains} {incr chain} {
+    set units [lindex $chain_units $chain]
+    set free {}
+    for {set position 0} {$position < [llength $units]} {incr position} {
+      set unit [lindex $units $position]
+      if {[llength $unit] == 1 && [dict get $elements [lindex $unit 0] gate] eq "" && ![string match *_sync/* [lindex $unit 0]]} {
+        lappend free $position
+      }
+    }
+    if {[llength $free] < 2} continue
+    set first [lindex $units [lindex $free 0]]
+    set last [lindex $units [lindex $free end]]
+    set units [lreplace $units [lindex $free end] [lindex $free end]]
+    set units [lreplace $units [lindex $free 0] [lindex $free 0]]
+    lset chain_units $chain [concat [list $first] $units [list $last]]
+  }
+}
+
 # stitching
 # A DLLx1 lockup latch on the launching clock joins the converter and core domains.
 set lockups 0

@@ -24,6 +24,8 @@ export ASAP7_USE_VT            = RVT LVT SLVT
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD  = 1
+# Arrays are mapped to registers before synthesis, so that their names follow the RTL's words.
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_ROOT)/flow/amethyst_str/canonicalize.tcl
 
 # The stock adder map (FAx1, HAxp5) misses 0.96 ns at SS on the tracker's multiplies, so
 # adders go through ABC, whose area script maps for delay here.

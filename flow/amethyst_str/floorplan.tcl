@@ -199,4 +199,47 @@ foreach name $west_ports {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2 -halo_width_y 2
 
+# port-buffer rows under the lanes
+# The converter-data port buffers sit straight under their lane pins, in the three rows between
+# the core edge and the lanes, a row's height clear of the lanes' bottom rails. The halos above
+# cut these rows at every lane. They are joined again across the core, so that their rails reach
+# the straps in the channels, and get taps every 20 um under the lanes.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set core [$block getCoreArea]
+set port_rows_top [expr {[$core yMin] + 3 * $row_height}]
+set row_orient {}
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y < $port_rows_top} {
+    dict set row_orient $y [$row getOrient]
+    odb::dbRow_destroy $row
+  }
+}
+set sites [expr {([$core xMax] - [$core xMin]) / $site_width}]
+dict for {y orient} $row_orient {
+  odb::dbRow_create $block PORT_ROW_[expr {($y - [$core yMin]) / $row_height}] $site [$core xMin] $y $orient HORIZONTAL $sites $site_width
+}
+
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
+set tap_step [expr {int(20.0 * [$block getDbUnitsPerMicron] / $site_width) * $site_width}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set box [[$block findInst u_lane$lane] getBBox]
+  set first [expr {[$core xMin] + $site_width * (([$box xMin] - [$core xMin] + $site_width - 1) / $site_width)}]
+  set last [expr {[$core xMin] + $site_width * (([$box xMax] - [$tap_master getWidth] - [$core xMin]) / $site_width)}]
+  set taps [list $first $last]
+  for {set x [expr {$first + $tap_step}]} {$x < $last - $tap_step / 2} {incr x $tap_step} {
+    lappend taps $x
+  }
+  dict for {y orient} $row_orient {
+    foreach x $taps {
+      set tap [odb::dbInst_create $block $tap_master PORT_ROW_TAP_${lane}_${y}_$x]
+      $tap setOrient $orient
+      $tap setLocation $x $y
+      $tap setPlacementStatus FIRM
+    }
+  }
+}
+
 write_db build/flow_amethyst_str/2_floorplan.odb

@@ -26,9 +26,13 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells str_lane
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAMs, fed on their M4 supply pins from the M5 straps over them
+# SRAMs, fed on their M4 supply pins from M5 straps of their own
+# The core grid's 5.4 um pitch left one M5 strap of each supply over a regfile, and its 3 mW
+# dropped 18.7 mV there. Straps at a fifth of that pitch take the current to the core grid's M6.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_256x32} -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
