@@ -71,3 +71,26 @@ Figures
      - -23.1 ps
      - +0.8 ps
      - 18,346 cells swapped, SLVT 30.6% to 16.3%
+
+Scan flush and power
+--------------------
+
+Both ran after the run was recorded, on the final netlist and SPEF of this run with the lane's
+of run lane_route_3 inside each instance.
+
+``scan_flush.py`` (Icarus, about 30 minutes) flushed all 20 chains with no wrong bit: each lane's
+four (1,612, 1,612, 1,612 and 41 flops) and the top's four (2,316, 2,315, 2,315 and 50).
+
+``power_ratio.tcl`` (two Verilator builds of 290,818 cells, 8.5 and 9.5 minutes, and 6 minutes
+in sta) fails the 20% target::
+
+   FIGURE full_power_mw 122.500
+   FIGURE idle_power_mw 46.500
+   FIGURE idle_full_power_ratio_pct 38.0
+   FAIL: idle power is 38.0% of full-load power, over 20%
+
+The full-load run ends in BENCH PASS. Summed by block, the idle power is the four lanes' 15.6 mW
+(each still 17% of its own full load, mostly the converter FIFO) and the correlator's 20.3 mW,
+which searches on converter noise whenever a search window is open, against 3.7 mW in the
+workload, where it is gated for most of each burst. The target cannot be met at the top without
+a change of the correlator, such as holding it off until the squelch sees signal energy.

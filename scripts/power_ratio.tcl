@@ -87,7 +87,7 @@ dict for {run settings} $runs {
     }
   }
   if {$stale && [catch {exec verilator --binary --timing --timescale 1ns/1ps --trace-saif -Wno-fatal -Wno-lint -Wno-style \
-                 -j 2 --threads 1 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_FAST=-O1 --top-module $harness -Mdir $build {*}$sources {*}$files > $out/${run}_build.log 2>@1}]} {
+                 -j 4 --threads 1 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_FAST=-O1 --top-module $harness -Mdir $build {*}$sources {*}$files > $out/${run}_build.log 2>@1}]} {
     fail "$run build, see $out/${run}_build.log"
   }
   if {[catch {exec $binary {*}$plusargs +trace=$out/$run.saif > $out/${run}_sim.log 2>@1}]} {
