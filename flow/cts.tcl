@@ -37,10 +37,10 @@ detailed_placement
 # macro clock pins off the tree
 # The tree builder puts the lanes, the SRAMs and the clock gates on one macro tree balanced
 # against the registers, which clocked the gates 270 ps before their registers. The lanes' and
-# SRAMs' core clock pins are taken off here, and each is hung on the register tree once it is
-# built, at the arrival it needs: a lane its own insertion (from its SS view) early, so that lane
-# and top registers arrive together, and an SRAM 130 ps at SS (60 ps at FF) ahead of the
-# earliest register in its input cone.
+# SRAMs' core clock pins are taken off here and clocked from nets of their own once the
+# register tree is built, each at the arrival it needs: a lane its own insertion (from its SS
+# view) early, and an SRAM 130 ps at SS (60 ps at FF) ahead of the earliest register in its
+# input cone.
 set lane_insertion 0.0
 if {$design eq "amethyst_str"} {
   set lane_view [open build/flow_str_lane/views/str_lane_SS.lib]
@@ -94,11 +94,8 @@ proc register_arrival {clock} {
 }
 
 # macro clock nets
-# The lanes and SRAMs get nets of their own from the core_clk port once the register tree
-# stands, so that every macro pin arrives well before the registers. Each pin then takes delay
-# buffers in front of it, one at a time with the arrival measured at SS, until it reaches its
-# target: a lane its own insertion before the registers' mean, so that lane and top registers
-# arrive together, and an SRAM 130 ps before the earliest register in its input cone.
+# Every macro pin first arrives well before the registers. Each then takes delay buffers in
+# front of it, one at a time with the arrival measured at SS, until it reaches its target.
 if {[llength $hung_clocks] > 0} {
   estimate_parasitics -placement
   set register_mean [register_arrival core_clk]
@@ -135,30 +132,45 @@ if {[llength $hung_clocks] > 0} {
   }
 
   # one net a macro from the port
-  # A shared net with its Steiner tree reached the far west regfile 77 ps late, since every
-  # branch loads the repeaters of the others. Each macro therefore gets a root buffer at the
-  # port and a net of its own, which the repair of long clock wires then buffers.
-  set port_net [[$block findBTerm core_clk] getNet]
+  # Each macro gets a chain of BUFx12 repeaters of its own from a root buffer at the port,
+  # 50 um apart along an L (across under the north edge, then down to the pin). A shared net
+  # buffered along its Steiner tree reached the far regfiles up to 77 ps late, and single nets
+  # buffered every 151 um by the repair of long clock wires up to 47 ps late.
   set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-  set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set root_x [$port_box xMin]
+  set root_y [expr {[$port_box yMin] - 2 * [$block getDbUnitsPerMicron]}]
+  set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set step [expr {50 * [$block getDbUnitsPerMicron]}]
   set index 0
   dict for {name macro} $macros {
-    set root [odb::dbInst_create $block $root_master macro_clock_root_$index]
-    set macro_net [odb::dbNet_create $block macro_clock_$index]
-    $macro_net setSigType CLOCK
-    [$root findITerm A] connect $port_net
-    [$root findITerm Y] connect $macro_net
-    $root setLocation [$port_box xMin] [expr {[$port_box yMin] - 2 * [$block getDbUnitsPerMicron]}]
-    $root setPlacementStatus PLACED
+    set pin_box [[lindex [dict get $macro pins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set across [expr {abs($pin_x - $root_x)}]
+    set length [expr {$across + abs($root_y - $pin_y)}]
+    set net [[$block findBTerm core_clk] getNet]
+    for {set distance 0} {$distance < $length} {incr distance $step} {
+      if {$distance <= $across} {
+        set x [expr {$root_x + ($pin_x > $root_x ? $distance : -$distance)}]
+        set y $root_y
+      } else {
+        set x $pin_x
+        set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * ($distance - $across)}]
+      }
+      set repeater [odb::dbInst_create $block $repeater_master macro_clock_repeater_${index}_$distance]
+      set output [odb::dbNet_create $block macro_clock_${index}_$distance]
+      $output setSigType CLOCK
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $output
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      set net $output
+    }
     foreach iterm [dict get $macro pins] {
-      $iterm connect $macro_net
+      $iterm connect $net
     }
     incr index
   }
-  # The tree builder stops with CTS-0065 when it is run a second time in a session, so the
-  # macro nets are buffered by the repair of long clock wires instead.
-  estimate_parasitics -placement
-  repair_clock_nets
 
   # delay in front of each macro
   # A regfile's two clock pins load 50 fF, so the last stage before a macro is a BUFx8 at its
