@@ -144,7 +144,7 @@ global_route -end_incremental -congestion_report_file $build/6_3_congestion_$mod
 set routed 0
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set route_log $build/6_3_eco_route_${mode}_$attempt.log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $build/6_3_eco_drc_$mode.rpt -verbose 1}} message]} {
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $build/6_3_eco_drc_$mode.rpt -verbose 1]} message]} {
     set routed 1
     break
   }
