@@ -93,6 +93,112 @@ proc register_arrival {clock} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# gated groups to the registers' mean
+# The tree builder balances a clock gate's subtree coarsely against the free tree, and at the
+# top the tracker's gain registers behind their gates arrived 98 ps before the innovation
+# registers that feed them, which cost 327 ps of setup at global route. Each gate whose
+# registers arrive more than 15 ps before the mean of all core registers takes BUFx4 delay
+# buffers at its output, sized from one buffer's delay, then corrected once.
+proc gate_sinks {net} {
+  set sinks {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend frontier $output
+        }
+      } elseif {[regexp {^(SDFH|DFF|DLL)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sink_mean {sinks} {
+  set arrivals {}
+  foreach name $sinks {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+if {$design eq "amethyst_str"} {
+  estimate_parasitics -placement
+  set gate_mean [register_arrival core_clk]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks [gate_sinks $output]
+    set mean [sink_mean $sinks]
+    if {$mean eq "" || $gate_mean - $mean <= 15.0} continue
+    dict set gates [$inst getName] [dict create inst $inst sinks $sinks gap [expr {$gate_mean - $mean}] count 0]
+  }
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set step 20.0
+  set padding 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    dict for {name gate} $gates {
+      set count [expr {int(round([dict get $gate gap] / $step))}]
+      set inst [dict get $gate inst]
+      for {set k 0} {$k < $count} {incr k} {
+        set output [[$inst findITerm GCLK] getNet]
+        set buffer [odb::dbInst_create $block $delay_master gate_delay_buffer_$padding]
+        set delayed [odb::dbNet_create $block gate_delay_$padding]
+        $delayed setSigType CLOCK
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] eq $inst} continue
+          $iterm disconnect
+          $iterm connect $delayed
+        }
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        incr padding
+      }
+      dict set gates $name count [expr {[dict get $gate count] + $count}]
+    }
+    estimate_parasitics -placement
+    set gate_mean [register_arrival core_clk]
+    set moved 0.0
+    set buffers 0
+    dict for {name gate} $gates {
+      set mean [sink_mean [dict get $gate sinks]]
+      if {[dict get $gate count] > 0} {
+        set moved [expr {$moved + ($gate_mean - $mean - [dict get $gate gap]) * -1.0}]
+        incr buffers [dict get $gate count]
+      }
+      dict set gates $name gap [expr {$gate_mean - $mean}]
+      puts [format "cts: %s registers %.1f ps before the mean (%.1f ps), %d delay buffers" $name [expr {$gate_mean - $mean}] $gate_mean [dict get $gate count]]
+    }
+    if {$pass == 0 && $buffers > 0} {
+      set step [expr {max(8.0, $moved / $buffers)}]
+      dict for {name gate} $gates {
+        dict set gates $name count 0
+        if {[dict get $gate gap] <= 15.0} {
+          dict set gates $name gap 0.0
+        }
+      }
+    }
+  }
+  puts [format "cts: %d delay buffers behind %d clock gates" $padding [dict size $gates]]
+}
+
 # macro clock nets
 # Every macro pin first arrives well before the registers. Each then takes delay buffers in
 # front of it, one at a time with the arrival measured at SS, until it reaches its target.
