@@ -12,8 +12,11 @@ set db [ord::get_db]
 # outline
 # Lanes stand about 2 um from the south, west and east edges with 10 um channels and a 10 um
 # channel above them, on a 0.432 um grid that both the sites and the M5 tracks divide, so
-# that the top's pins stand on the lanes' pin tracks. The north strip is at least 47 um tall (the 42 um table with 2 um
-# halos), or as tall as the top's own cells need at 60% over the strip and channels.
+# that the top's pins stand on the lanes' pin tracks. The north strip is at least 47 um tall
+# (the 42 um table with 2 um halos), or as tall as the top's own cells need at 50% over the
+# strip and the channel above the lanes, with 15% for scan, trees and repair. The channels
+# between the lanes are left out: at 47 um the tracker spilled into them, 50 to 90 um south of
+# the strip, and its nets ran detours that cost 287 ps of setup at global route.
 set lane_master [$db findMaster str_lane]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
@@ -35,8 +38,8 @@ foreach inst [$block getInsts] {
   }
 }
 set die_width [expr {0.432 * ceil((2 * $edge + 3 * $lane_pitch + $lane_width) / 0.432)}]
-set channel_area [expr {3 * $channel * $lane_height + $die_width * $channel}]
-set strip_height [expr {max(47.0, ($cell_area / 0.6 + 1.5 * $macro_area - $channel_area) / $die_width)}]
+set channel_area [expr {$die_width * $channel}]
+set strip_height [expr {max(47.0, (1.15 * $cell_area / 0.5 + 1.5 * $macro_area - $channel_area) / $die_width)}]
 set die_height [expr {0.27 * ceil(($edge + $lane_height + $channel + $strip_height) / 0.27)}]
 set strip_bottom [expr {$edge + $lane_height + $channel}]
 puts [format "floorplan: cell area %.1f um2, die %.3f x %.3f um, strip %.1f um" $cell_area $die_width $die_height $strip_height]
@@ -51,6 +54,15 @@ source /opt/orfs/flow/platforms/asap7/openRoad/make_tracks.tcl
 for {set lane 0} {$lane < 4} {incr lane} {
   set x [expr {$edge + $lane * $lane_pitch}]
   place_macro -macro_name u_lane$lane -location [list $x $edge] -orientation R0
+}
+
+# channels between the lanes
+# Soft blockages keep global placement out, while buffers and legalization may still use them.
+for {set lane 0} {$lane < 3} {incr lane} {
+  set west [[$block findInst u_lane$lane] getBBox]
+  set east [[$block findInst u_lane[expr {$lane + 1}]] getBBox]
+  set blockage [odb::dbBlockage_create $block [$west xMax] [[$block getCoreArea] yMin] [$east xMin] [$west yMax]]
+  $blockage setSoft
 }
 
 # x of a lane pin that a net reaches
