@@ -227,6 +227,14 @@ least 46 um tall. We make it 47 um.
     +----------------------------------------------------------------------+
       south edge: adc0..adc3 under their lanes          west edge: ring, scan
 
+As built, the lane is 88.1 x 131.2 um, so the row is 384.4 um wide with the same 10 um
+channels. The strip is sized for the top's own cells at 50% over the strip and the channel
+above the lanes, with 15% added for scan, clock trees and repair, which gives 54 um and a top
+of 386.6 x 197.4 um. The channels between the lanes carry soft placement blockages, so that
+global placement keeps the top's logic in the strip; at 47 um the tracker spilled 50 to 90 um
+down these channels. The three rows between the south edge and the lanes hold the converter
+data's port buffers, straight under the lane pins.
+
 The nine register files stand in one row, macro m above the lane bits it stores (bits 64m to
 64m+63 of the four lanes' words concatenated as lane 3 down to lane 0). They are mirrored in pairs,
 so each pair shares one pin channel, and each has its input and output registers at its pins. The
@@ -286,6 +294,13 @@ The core clock is timed flat across the hierarchy, so lane flops and top flops m
 arrival. The lane's own tree takes about 250 ps from its ``core_clk`` pin. The top's trunk therefore
 reaches each lane pin early, at about 350 ps, and the top's own flops at about 600 ps, so both
 levels arrive together within the 100 ps skew.
+
+As built, the lanes and macros are taken off the register tree. Each gets a chain of BUFx12
+repeaters of its own from the ``core_clk`` pin, 50 um apart, and then BUFx2 delay cells in
+front of a BUFx8 at its pins until its arrival at SS reaches its target: the registers' mean
+less the lane's own insertion for a lane, and 130 ps before the earliest register of its input
+cone for a macro. Clock gates whose registers arrive more than 15 ps before the registers' mean
+take delay buffers at their outputs.
 
 The macros have a flat 50 ps hold at their pins. We clock each macro at least 60 ps ahead of its
 input and output registers at FF, which covers the 50 ps hold and the 10 ps hold uncertainty without

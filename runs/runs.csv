@@ -27,3 +27,7 @@ top_route_1,amethyst_str,groute,-33.5,-424,0.1,0,,59264,43e917f,no overflow once
 top_route_1,amethyst_str,route,,,,0,0,59264,43e917f,detailed route 47 min on 8 threads
 top_route_1,amethyst_str,eco,-23.6,-218,-10.4,,,59264,43e917f,both rounds stopped with DRT-1231 and were not applied
 top_route_1,amethyst_str,vt,-23.1,,0.8,,,59264,43e917f,18346 cells swapped; SLVT 30.6% to 16.3%
+top_route_2,amethyst_str,place,-13.4,-58.7,24.7,,,58427,e6b6124,47 um strip; 71629 cells after synthesis with array registers named by word; ideal clocks
+top_route_2,amethyst_str,cts,-151.8,-10602,-125.7,,,58635,22c4225,macro repeater chains from the port; 40 gate delay buffers; before repair
+top_route_2,amethyst_str,repair,-28.2,-308.4,4.4,,,58848,22c4225,896 hold buffers; 615 input port buffers in the rows under the lanes; scan hold 10.1
+top_route_2,amethyst_str,groute,-287.4,-9140,7.3,0,,58975,22c4225,-346.4 before repair; tracker cells 60 um down the side channels; stopped
