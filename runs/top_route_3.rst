@@ -24,13 +24,14 @@ side channels (taps, end caps and fill aside):
      - 117
      - 162
 
-Detailed placement did not finish. Its first ``repair_design`` stayed in its first iteration
-for 50 minutes (it took under 10 minutes on the 47 um strip), and the run was stopped there.
-A stack sample showed it rebuilding Steiner trees in the parasitics update after each repaired
-net. The same call on the same global placement with the blockages removed, and again with
-``scan_en`` left under case analysis, made no progress in 16 minutes either, so neither the
-blockages nor the 7,044 loads of ``scan_en`` explain it. The cause is open, and no later stage
-of this run exists.
+Detailed placement did not finish. Its first ``repair_design`` ran for 50 minutes (under 10
+minutes on the 47 um strip) and the run was stopped there. The same call run again with
+``-verbose`` on the same global placement, blockages removed, shows why: it was buffering
+almost every net. After 68,000 of 75,552 drivers it had inserted 174,129 buffers on 49,856 nets
+and grown the cell area by 61%, where the 47 um placement needed a few hundred. The global
+placement's wirelength (411 m HPWL against 442 m on the 47 um strip) does not explain it, so the
+cause, most likely in how this floorplan's rows, port rows or soft blockages reach the
+parasitics estimate, is open, and no later stage of this run exists.
 
 The RTL comparison was run on the netlist of this global placement with its scan chains
 (``signoff run --only rtl`` with the configuration's database pointed at it)::

@@ -56,7 +56,7 @@ Open, each in `signoff/pending` with its figure from run top_route_1: the top's 
 
 Changed in the flow since run top_route_1, not yet in a routed top: top arrays are mapped to registers before synthesis, so that the RTL comparison pairs the right bits (it passes on the placed netlist); the converter data are buffered in three rows under the lanes; the SRAMs get M5 straps at 1.08 um; lanes and SRAMs are clocked from BUFx12 repeater chains of their own at the `core_clk` pin and padded to their targets (SRAMs within 8 ps of 130 ps before their input registers at SS after the tree), and gate groups are padded to the registers' mean; core scan chains start and end on free-tree flops; the ECO retries its detailed route after DRT-1231; and the strip is 54 um with soft blockages in the side channels, since at 47 um the tracker spilled down those channels and missed setup by 287 ps at global route (run top_route_2).
 
-Noticed and not yet acted on: in run top_route_3 the first `repair_design` of detailed placement made no progress in 50 minutes on the 54 um floorplan (under 10 minutes on 47 um), in the parasitics update after each repaired net, and the run was stopped there; removing the blockages or keeping `scan_en` under case analysis did not change it, so its cause is the next work on the top. The build folder's top stages are now from different runs (the floorplan and global placement of top_route_3, the tree to global route of top_route_2, routing to GDS of top_route_1), so `make` redoes the top from its detailed placement.
+Noticed and not yet acted on: in run top_route_3 the first `repair_design` of detailed placement buffered almost every net of the 54 um floorplan (174,129 buffers on 49,856 nets, +61% cell area, after 68,000 of 75,552 drivers) where the 47 um one needed a few hundred, and the run was stopped; its cause is the next work on the top. The build folder's top stages are now from different runs (the floorplan and global placement of top_route_3, the tree to global route of top_route_2, routing to GDS of top_route_1), so `make` redoes the top from its detailed placement.
 
 ## Building and testing
 
@@ -67,7 +67,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 - `signoff run --early` on the placed lane and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl`, which holds the placed lane and the flow's settings to the floorplan and scan targets.
 
-A clean clone took 14 minutes 12 seconds at commit 1f17890, while a top run shared the machine (13 minutes 49 seconds at 87eee7c). `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
+A clean clone took 11 minutes 45 seconds at commit e735a59 (14 minutes 12 seconds at 1f17890 while a top run shared the machine). `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
 
 Tools the project needs, all on the `chip` machine: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, and Python 3.11 with numpy for the model.
 
