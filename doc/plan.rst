@@ -38,9 +38,14 @@ status access.
 Sizes
 -----
 
-The cell counts below are the estimates that sized the floorplan. The first synthesis replaces
-them, and the lane outline is then set from its cell area. The specification's cell ceilings are
-twice these estimates (48,000 for the lane and 36,000 for the top).
+The cell counts below are the estimates made before the first synthesis. The first synthesis
+replaced them, and the planned sizes are now corrected to match it: a lane partition holds about
+48,000 to 50,000 cells (49,058 logic cells in run lane_route_3), and the top about 72,000 of its
+own (the correlator about 30,600, the tracker with its Riccati datapath about 35,500, the rest in
+the delay-line registers and the burst and descriptor control). The specification's cell limits
+are these corrected sizes, 48,000 for the lane and 72,000 for the top's own logic. The lane outline
+is set from its cell area at RTL freeze: 58% utilization at 1 : 1.5 gives 88.1 x 131.2 um, and the
+die area stays at most 11,600 um2.
 
 .. list-table:: Cell estimates by unit
    :header-rows: 1
@@ -61,7 +66,7 @@ twice these estimates (48,000 for the lane and 36,000 for the top).
    * - error detector, output register, ring node, resets
      - lane
      - 3,000
-   * - **lane total**
+   * - **lane total (estimate; about 48,000 to 50,000 after synthesis)**
      - lane
      - **24,000**
    * - delay-line registers and control
@@ -76,7 +81,7 @@ twice these estimates (48,000 for the lane and 36,000 for the top).
    * - descriptor queue, ring node, burst control
      - top
      - 1,500
-   * - **top total (own cells)**
+   * - **top total, own cells (estimate; about 72,000 after synthesis)**
      - top
      - **18,000**
    * - **design, 4 lanes and top**

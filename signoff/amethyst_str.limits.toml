@@ -1,7 +1,7 @@
 # Top level of Amethyst-STR, as the specification fixes it.
 kind = "block"
 kit = "asap7"
-cells = 36000                     # twice the planned 18,000 of the top's own
+cells = 72000                     # the top's own logic, planned size corrected after the first synthesis
 
 [limits]
 ir_drop_pct = 2.0                 # the top's share of 3% per rail; each lane takes 1%

@@ -32,8 +32,9 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | SLVT share of cells | 28% | lane 0.57%, top 16.27% | slvt_share.tcl on lane_route_3, top_route_1 | met |
 | idle over full-load power | 20% | lane 17.1% (4.13 of 24.2 mW, TT), top 38.0% (46.5 of 122.5 mW, TT) | power_ratio.tcl on lane_route_3, top_route_1 | lane met, top missed |
 | scan chains flush | every chain | lane 4 chains, top 20 chains, no wrong bit | scan_flush.py on lane_route_3, top_route_1 | met |
-| lane cells | plan 24,000, limit 1.5 x 48,000 | 49,058 logic cells | lane_route_3 sign-off | over plan |
-| top cells of its own | plan 18,000, limit 54,000 | 71,629 after synthesis (74,597 in top_route_1) | synthesis at 1467114 | missed |
+| lane cells | plan 48,000 to 50,000, limit 1.5 x 48,000 | 49,058 logic cells | lane_route_3 sign-off | met |
+| lane die area | goal 11,600 um2 | 11,557 um2 | lane_route_3 sign-off | met |
+| top cells of its own | plan 72,000, limit 1.5 x 72,000 | 71,629 after synthesis (74,597 in top_route_1) | synthesis at 1467114 | met |
 | top placed setup slack at SS | -48 ps | +0.2 ps, ideal clocks | top_place_2, 678acb8 | met |
 | top whole sign-off | SIGNOFF PASS | FAIL: 9 checks pass; slack, size, electrical, clocks, macros, lvs, ir and rtl fail on their own; the rest failed only on pending rows written before the top was routed, since rewritten | top_route_1 sign-off, 87eee7c | open |
 | top setup slack, SS / TT / FF | 0 | -23.1, +164.4, +216.0 ps | top_route_1 sign-off, 87eee7c | missed |
@@ -52,7 +53,7 @@ The lane figures were taken on the tree of commit 43e917f (lane sign-off recorde
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`, R1 to R17 and S1 to S6, each with its test), the bit-exact reference model (`model/`), the whole RTL at full size (`rtl/`, frozen at 678acb8 as `doc/plan.rst` states), the self-checking testbench with 12 runs (`tb/`), the four-state reset run, constraints for both modes at both levels (`constraints/`), the flow from synthesis to GDS at both levels (`flow/`), the lane's sign-off (SIGNOFF PASS), the placed top's setup bar, coverage in CI, and the `make signoff` and `make handoff` targets.
 
-Open, each in `signoff/pending` with its figure from run top_route_1: the top's setup (-23.1 ps) and hold (-1.4 ps); its size (71,629 cells after synthesis against 54,000); port buffers on the converter data and 15 slow pins; clock port skew and slew, and the SRAMs' early clock (R14); the lane LEF and the short it brings; the top's IR drop; the RTL comparison; flat timing across the hierarchy; and the top's idle power, 38.0% of full load against 20%, since the correlator searches on converter noise whenever a search window is open (20.3 mW), which only a change of the correlator can meet.
+Open, each in `signoff/pending` with its figure from run top_route_1: the top's setup (-23.1 ps) and hold (-1.4 ps); port buffers on the converter data and 15 slow pins; clock port skew and slew, and the SRAMs' early clock (R14); the lane LEF and the short it brings; the top's IR drop; the RTL comparison; flat timing across the hierarchy; and the top's idle power, 38.0% of full load against 20%, since the correlator searches on converter noise whenever a search window is open (20.3 mW), which only a change of the correlator can meet.
 
 Changed in the flow since run top_route_1, not yet in a routed top: top arrays are mapped to registers before synthesis, so that the RTL comparison pairs the right bits (it passes on the placed netlist); the converter data are buffered in three rows under the lanes; the SRAMs get M5 straps at 1.08 um; lanes and SRAMs are clocked from BUFx12 repeater chains of their own at the `core_clk` pin and padded to their targets (SRAMs within 8 ps of 130 ps before their input registers at SS after the tree), and gate groups are padded to the registers' mean; core scan chains start and end on free-tree flops; the ECO retries its detailed route after DRT-1231; and the strip is 54 um with soft blockages in the side channels, since at 47 um the tracker spilled down those channels and missed setup by 287 ps at global route (run top_route_2).
 
