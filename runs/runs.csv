@@ -31,4 +31,4 @@ top_route_2,amethyst_str,place,-13.4,-58.7,24.7,,,58427,e6b6124,47 um strip; 716
 top_route_2,amethyst_str,cts,-151.8,-10602,-125.7,,,58635,22c4225,macro repeater chains from the port; 40 gate delay buffers; before repair
 top_route_2,amethyst_str,repair,-28.2,-308.4,4.4,,,58848,22c4225,896 hold buffers; 615 input port buffers in the rows under the lanes; scan hold 10.1
 top_route_2,amethyst_str,groute,-287.4,-9140,7.3,0,,58975,22c4225,-346.4 before repair; tracker cells 60 um down the side channels; stopped
-top_route_3,amethyst_str,place,,,,,,,1467114,54 um strip with soft blockages in the side channels; 117 logic cells deep in them after global placement; repair_design in detailed placement buffered almost every net (174129 buffers) and the run was stopped
+top_route_3,amethyst_str,place,,,,,,,1467114,54 um strip with soft blockages in the side channels; global placement diverged (GPL-1010 at 5000 iterations; overflow 0.36); repair_design in detailed placement then buffered almost every net (174129 buffers) and the run was stopped

@@ -234,6 +234,12 @@ dict for {y orient} $row_orient {
   odb::dbRow_create $block PORT_ROW_[expr {($y - [$core yMin]) / $row_height}] $site [$core xMin] $y $orient HORIZONTAL $sites $site_width
 }
 
+# The port rows are kept for the port buffers of repair. Open to global placement, the thin
+# band under the lanes stopped it converging (overflow stuck near 0.13 and the placement
+# diverged in run top_route_3), so a soft blockage keeps other cells out of it.
+set port_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $port_rows_top]
+$port_blockage setSoft
+
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_step [expr {int(20.0 * [$block getDbUnitsPerMicron] / $site_width) * $site_width}]
 for {set lane 0} {$lane < 4} {incr lane} {

@@ -57,7 +57,7 @@ Open, each in `signoff/pending` with its figure from run top_route_1: the top's 
 
 Changed in the flow since run top_route_1, not yet in a routed top: top arrays are mapped to registers before synthesis, so that the RTL comparison pairs the right bits (it passes on the placed netlist); the converter data are buffered in three rows under the lanes; the SRAMs get M5 straps at 1.08 um; lanes and SRAMs are clocked from BUFx12 repeater chains of their own at the `core_clk` pin and padded to their targets (SRAMs within 8 ps of 130 ps before their input registers at SS after the tree), and gate groups are padded to the registers' mean; core scan chains start and end on free-tree flops; the ECO retries its detailed route after DRT-1231; and the strip is 54 um with soft blockages in the side channels, since at 47 um the tracker spilled down those channels and missed setup by 287 ps at global route (run top_route_2).
 
-Noticed and not yet acted on: in run top_route_3 the first `repair_design` of detailed placement buffered almost every net of the 54 um floorplan (174,129 buffers on 49,856 nets, +61% cell area, after 68,000 of 75,552 drivers) where the 47 um one needed a few hundred, and the run was stopped; its cause is the next work on the top. The build folder's top stages are now from different runs (the floorplan and global placement of top_route_3, the tree to global route of top_route_2, routing to GDS of top_route_1), so `make` redoes the top from its detailed placement.
+Run top_route_3 stopped in detailed placement, where `repair_design` buffered almost every net. The cause was its global placement, which had diverged (GPL-1010 after 5,000 iterations, overflow 0.36, 7,700 cells on top of the macros); with the port rows under the lanes soft-blocked like the side channels, the next run's repair inserted 699 buffers on 54 nets (`runs/top_route_3.rst`).
 
 ## Building and testing
 
