@@ -37,6 +37,20 @@ if {$step eq "global"} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/6_1_congestion_repair.rpt
+
+  # The incremental route has no congestion iterations, and it writes its overflow into the first
+  # route's report. Where the repair left a gcell over capacity (one, in run top_route_4), the
+  # repaired netlist is routed again from the start.
+  set reports [glob -nocomplain $build/6_1_congestion*.rpt]
+  set overflow 0
+  foreach report $reports {
+    if {[file size $report]} { set overflow 1 }
+  }
+  if {$overflow} {
+    file delete {*}$reports
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
+      -congestion_report_file $build/6_1_congestion.rpt
+  }
   check_placement -verbose
 
   # report
