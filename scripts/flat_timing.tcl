@@ -84,14 +84,61 @@ foreach lane $lanes {
   current_instance
 }
 
-# worst slack
+# shift paths
+# Held at 1 on scan_en, the case reaches the clock gates' SE, and OpenSTA then passes only their
+# falling arc, so no register behind a gate gets a rising edge and no shift path into one is
+# timed. The case goes on the scan flops' SE pins instead, and the gates' SE is left free.
+# Shift captures only SI of a scan flop. The SDFH Liberty keeps an unconditional setup and hold
+# arc on D beside those conditioned on !SE, but its next state is (SI * SE) + (D * !SE), so
+# with SE at 1 nothing on D is captured, and D has no other load in the cell. The figures are
+# therefore taken at the shift endpoints: SI of every scan flop, D of the lockup latches, the
+# reset synchronizers' flops (behind their scan muxes), the lanes' scan_in pins and the
+# scan_out ports. scan_en is held through shift, so paths from it are not timed.
 set corner $::env(CORNER)
+set endpoints {}
+if {$mode eq "scan"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+  if {![llength $scan_flops]} {
+    error "no scan flops found"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  set_false_path -from [get_ports scan_en]
+  set other_elements [get_cells -hierarchical -filter "ref_name =~ DLL* || ref_name =~ DFFASRHQN*" *]
+  set endpoints [concat [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"] \
+                   [get_pins -quiet -of_objects $other_elements -filter "lib_pin_name == D"] \
+                   [get_ports scan_out*] [get_pins -quiet u_lane*/scan_in*]]
+  set unclocked 0
+  foreach pin [get_pins -of_objects $scan_flops -filter "lib_pin_name == CLK"] {
+    if {[get_property $pin arrival_max_rise] < -1e20} {
+      incr unclocked
+    }
+  }
+  if {$unclocked} {
+    error "$unclocked scan flops have no rising clock edge in shift"
+  }
+}
+
+# worst slack
 foreach {side name} {max setup min hold} {
-  set slack [sta::worst_slack_cmd $side]
+  if {[llength $endpoints]} {
+    set slack 1e30
+    foreach path_end [find_timing_paths -path_delay $side -to $endpoints -sort_by_slack \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr {min($slack, [$path_end slack])}]
+    }
+  } else {
+    set slack [sta::worst_slack_cmd $side]
+  }
   if {abs($slack) > 1e-3} {
     error "no $name path timed in $mode at $corner"
   }
   puts [format "FIGURE %s_%s_%s_slack_ps %.1f" $name $mode $corner [expr {$slack * 1e12}]]
 }
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
+if {[llength $endpoints]} {
+  report_checks -path_delay max -to $endpoints -group_path_count 3 -format end
+  report_checks -path_delay min -to $endpoints -group_path_count 3 -format end
+} else {
+  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay min -group_path_count 3 -format end
+}
