@@ -1,0 +1,294 @@
+# Standard-cell power of the flat top by unit and clock network, full load and idle
+# Run in sta from the project's root with LANE_NETLIST, LANE_SPEF, TOP_NETLIST and TOP_SPEF, with
+# ACTIVITY, the OUT folder of a power_ratio.tcl run on the same netlists, RUN, the name of the run
+# that built them, which the report carries, and OUT for the tool's own reports.
+proc fail {reason} {
+  puts "FAIL: $reason"
+  exit 1
+}
+
+foreach name {LANE_NETLIST LANE_SPEF TOP_NETLIST TOP_SPEF ACTIVITY RUN OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set activity $::env(ACTIVITY)
+set out $::env(OUT)
+file mkdir $out
+
+# activity runs of power_ratio.tcl
+set scopes {full power_full_tb/bench/dut idle power_idle_tb/dut}
+foreach run {full idle} {
+  foreach file [list $activity/$run.saif $activity/${run}_sim.log] {
+    if {![file readable $file]} {
+      fail "cannot read $file"
+    }
+  }
+  set log [exec cat $activity/${run}_sim.log]
+  if {$run eq "full" && ![string match "*BENCH PASS*" $log]} {
+    fail "the workload run in $activity/full_sim.log did not pass"
+  }
+  if {![regexp {tracing from (\d+) ps} $log -> start]} {
+    fail "no trace start in $activity/${run}_sim.log"
+  }
+  dict set trace_start $run $start
+}
+
+set ::env(CORNER) TT
+if {[catch {source [file join [file dirname [info script]] read_flat.tcl]} message]} {
+  fail $message
+}
+set ::clock_tree_built 1
+read_sdc constraints/$top_design.func.sdc
+
+# activity onto the netlist, as power_ratio.tcl puts it
+# OpenSTA's SAIF reader takes no slash inside a name and annotates pins only, while the trace
+# holds the nets of the flat netlist. Each traced net's toggle count therefore goes onto its
+# driving pin, or its input port, with set_power_activity. The SAIF counts from time 0 and
+# books the time before the trace as 0, so that time comes off the duration.
+proc annotate {file scope start} {
+  set saif [open $file]
+  set depth [llength [split $scope /]]
+  set stack {}
+  set duration 0
+  set annotated 0
+  set missing 0
+  while {[gets $saif line] >= 0} {
+    if {[regexp {\(DURATION (\d+)\)} $line -> total]} {
+      set duration [expr {$total - $start}]
+    } elseif {[regexp {^\s*\(INSTANCE (\S+)} $line -> name]} {
+      lappend stack [string map {\\ {}} $name]
+    } elseif {[regexp {^\s*\(NET\s*$} $line]} {
+      lappend stack ""
+    } elseif {[regexp {^\s*\)\s*$} $line]} {
+      set stack [lrange $stack 0 end-1]
+    } elseif {[regexp {^\s*\((\S+) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)} $line -> name high toggles]} {
+      set path [lsearch -all -inline -not [lrange $stack 0 $depth-1] ""]
+      if {[join $path /] ne $scope} continue
+      set relative [join [concat [lsearch -all -inline -not [lrange $stack $depth end] ""] [list [string map {\\ {}} $name]]] /]
+      set activity [expr {$toggles * 960.0 / $duration}]
+      set duty [expr {min(1.0, double($high) / $duration)}]
+      set net [get_nets -quiet $relative]
+      set drivers [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+      if {$drivers ne ""} {
+        set_power_activity -pins $drivers -activity $activity -duty $duty -clock core_clk
+        incr annotated
+        continue
+      }
+      set port [get_ports -quiet $relative]
+      if {$port ne "" && [get_property $port direction] eq "input"} {
+        set_power_activity -input_ports $port -activity $activity -duty $duty -clock core_clk
+        incr annotated
+      } else {
+        incr missing
+      }
+    }
+  }
+  close $saif
+  if {$duration <= 0 || $annotated == 0} {
+    fail "no activity from $file in scope $scope"
+  }
+  puts "$file: $annotated nets annotated, $missing traced nets not in the netlist"
+}
+
+# cell classes
+# A clock cell is a clock gate or a buffer, inverter or load that the tree inserted. It belongs
+# to the unit whose gated clock it drives, found from its own name or its input net, and
+# otherwise to the trunk of core_clk or ring_clk.
+set top_units {u_correlator u_tracker u_delay_line u_burst_ctl u_desc_queue u_top_regs u_ring_node}
+set clock_name {^(clkbuf|clkload|delaybuf|macro_clock_buffer|ring_delay_buffer)}
+
+proc top_unit {name} {
+  foreach unit $::top_units {
+    if {[string first $unit $name] >= 0} {
+      return $unit
+    }
+  }
+  if {[regexp {g_raw|raw_valid_q|adc_in_reset_q} $name]} {
+    return raw_input
+  }
+  if {[regexp {reset_sync} $name]} {
+    return reset_sync
+  }
+  return ""
+}
+
+proc lane_part {name} {
+  foreach part {u_fifo u_interp_bank u_ring_node u_regs} {
+    if {[string first $part $name] >= 0} {
+      return $part
+    }
+  }
+  if {[string first adc_clk $name] >= 0} {
+    return u_fifo
+  }
+  return other
+}
+
+# Correlator registers by pipeline group, since its logic cells carry no group name.
+proc correlator_group {name} {
+  if {[regexp {g_lane\[\d\]\.(sign_history|mask_history)} $name]} {
+    return history
+  }
+  if {[regexp {g_lane\[\d\]\.(half_count|span_mask)} $name]} {
+    return popcount
+  }
+  if {[regexp {g_lane\[\d\]\.} $name]} {
+    return lane_peak
+  }
+  if {[regexp {/(total|total_quad|total_half|peak_value|peak_sample)\[} $name]} {
+    return total_peak
+  }
+  if {[regexp {/(part|word_sum|pair_recent|pair_middle|room|quiet)} $name]} {
+    return squelch
+  }
+  return other
+}
+
+proc input_net {cell} {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      return [get_full_name $net]
+    }
+  }
+  return ""
+}
+
+# The class of each cell is found once: its row in the report, and its correlator group. Leaf
+# cells are taken, so that a netlist with hierarchy is read as well as a flat one.
+set rows {}
+set groups {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[regexp {^(fakeregfile|fakeram)} $master]} {
+    continue
+  }
+  set local $name
+  regexp {^u_lane\d/(.*)$} $name -> local
+  set kind [expr {[string match ICG* $master] || [regexp $clock_name $local] ? "clock" : "logic"}]
+  if {[regexp {^(u_lane\d)/} $name -> lane]} {
+    set part [lane_part $local]
+    if {$kind eq "clock" && $part eq "other"} {
+      set part [lane_part [input_net $cell]]
+    }
+    lappend rows $cell [list $lane $part $kind]
+    continue
+  }
+  set unit [top_unit $name]
+  if {$kind eq "clock" && $unit eq ""} {
+    set net [input_net $cell]
+    set unit [top_unit $net]
+    if {$unit eq ""} {
+      set unit [expr {[string first ring_clk $net$name] >= 0 ? "ring_clk trunk" : "core_clk trunk"}]
+    }
+  }
+  if {$unit eq ""} {
+    set unit "top, other"
+  }
+  lappend rows $cell [list $unit {} $kind]
+  if {$unit eq "u_correlator" && $kind eq "logic"} {
+    set sequential [regexp {^(DFF|SDF)} $master]
+    dict set groups $cell [expr {$sequential ? [correlator_group $name] : "logic cells"}]
+  }
+}
+if {[llength $rows] == 0} {
+  fail "no standard cells in $::env(TOP_NETLIST)"
+}
+
+# power by class
+set scene [sta::cmd_scene]
+foreach run {full idle} {
+  annotate $activity/$run.saif [dict get $scopes $run] [dict get $trace_start $run]
+  report_power -format json -digits 6 > $out/$run.json
+  set report [exec cat $out/$run.json]
+  foreach group {Total Macro Pad Clock} {
+    if {![regexp "\"$group\": *\{\[^\}\]*\"total\": *(\[-0-9.eE+\]+)" $report -> value($group)]} {
+      fail "no $group power in $out/$run.json"
+    }
+  }
+  set reported($run) [expr {1e3 * ($value(Total) - $value(Macro) - $value(Pad))}]
+  set reported_clock($run) [expr {1e3 * $value(Clock)}]
+
+  set summed($run) 0.0
+  foreach {cell class} $rows {
+    set power [expr {1e3 * [lindex [sta::instance_power $cell $scene] 3]}]
+    set summed($run) [expr {$summed($run) + $power}]
+    set key [join [concat $run $class] |]
+    if {![info exists class_power($key)]} {
+      set class_power($key) 0.0
+    }
+    set class_power($key) [expr {$class_power($key) + $power}]
+    if {[dict exists $groups $cell]} {
+      set key $run,[dict get $groups $cell]
+      if {![info exists group_power($key)]} {
+        set group_power($key) 0.0
+      }
+      set group_power($key) [expr {$group_power($key) + $power}]
+    }
+  }
+}
+
+# report
+# Each row gives idle and full-load power, and the part of each in clock cells.
+proc total {run unit {part *} {kind *}} {
+  set sum 0.0
+  foreach key [array names ::class_power $run|*] {
+    lassign [split $key |] -> key_unit key_part key_kind
+    if {[string match $unit $key_unit] && [string match $part $key_part] && [string match $kind $key_kind]} {
+      set sum [expr {$sum + $::class_power($key)}]
+    }
+  }
+  return $sum
+}
+
+proc row {label unit {part *}} {
+  set values {}
+  foreach run {idle full} {
+    lappend values [total $run $unit $part] [total $run $unit $part clock]
+  }
+  puts [format "%-24s %9.3f %9.3f %9.3f %9.3f" $label {*}$values]
+}
+
+puts "Standard-cell power at TT in mW, run $::env(RUN)"
+puts "netlists $::env(TOP_NETLIST) and $::env(LANE_NETLIST), activity $activity"
+puts [format "%-24s %9s %9s %9s %9s" unit idle "idle clk" full "full clk"]
+foreach unit [concat $top_units raw_input reset_sync {{top, other}} {{core_clk trunk}} {{ring_clk trunk}}] {
+  row $unit $unit
+}
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  row $lane $lane
+  foreach part {u_fifo u_interp_bank u_ring_node u_regs other} {
+    row "  $part" $lane $part
+  }
+}
+set values {}
+foreach run {idle full} {
+  lappend values [expr {$summed($run) - [total $run u_lane*]}] [expr {[total $run * * clock] - [total $run u_lane* * clock]}]
+}
+puts [format "%-24s %9.3f %9.3f %9.3f %9.3f" "top without lanes" {*}$values]
+row "all standard cells" *
+
+puts ""
+puts "u_correlator logic by register group"
+foreach group {history popcount lane_peak total_peak squelch other {logic cells}} {
+  set values {}
+  foreach run {idle full} {
+    lappend values [expr {[info exists group_power($run,$group)] ? $group_power($run,$group) : 0.0}]
+  }
+  puts [format "  %-22s %9.3f %9s %9.3f" $group [lindex $values 0] "" [lindex $values 1]]
+}
+
+# The classes must add up to the tool's own total of the standard cells.
+puts ""
+foreach run {idle full} {
+  puts [format "%s: %.3f mW by cell against %.3f mW reported (clock group %.3f mW)" \
+    $run $summed($run) $reported($run) $reported_clock($run)]
+  if {abs($summed($run) - $reported($run)) > 0.001 * $reported($run) + 0.01} {
+    fail [format "%s: the cells add up to %.3f mW, not the reported %.3f mW" $run $summed($run) $reported($run)]
+  }
+}
+puts [format "FIGURE idle_power_mw %.3f" $summed(idle)]
+puts [format "FIGURE full_power_mw %.3f" $summed(full)]
+puts [format "FIGURE idle_full_power_ratio_pct %.1f" [expr {100.0 * $summed(idle) / $summed(full)}]]
