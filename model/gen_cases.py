@@ -108,6 +108,9 @@ WRITABLE = {
     0x50: 0x00,
 }
 
+# squelch magnitude sum of one word at which the correlator starts, at the reset SQ_THR
+SQUELCH_WORD = corr.ENERGY_PER_THRESHOLD * RESET_REGS.sq_thr
+
 # The peak registers of a burst are read 40 words after its start word. Both reads are over
 # about 560 words later, before the next burst's search can move them.
 PEAK_READ_AFTER = 40
@@ -126,6 +129,10 @@ class Entry:
     gains: tuple = None
     late: int = 0
     lane_shift: tuple = None
+    levels: tuple = None
+    level: int = None
+    below_squelch: bool = False
+    peak_read: bool = False
 
     @property
     def start(self):
@@ -188,6 +195,7 @@ class Case:
     preamble: object = None
     peak_reads: bool = False
     lane_reads: list = field(default_factory=list)
+    miss_reads: list = field(default_factory=list)
     word_edge: Entry = None
 
     def scenario(self):
@@ -208,7 +216,47 @@ class Case:
                 if shift:
                     samples = stream.samples[lane]
                     samples[first:last] = samples[first - shift:last - shift].copy()
+        for entry in self.entries:
+            if not entry.present:
+                continue
+            if entry.level is not None:
+                for word in full_words(entry):
+                    set_word_level(stream.samples, word, entry.level)
+            for index, level in enumerate(entry.levels or ()):
+                set_word_level(stream.samples, entry.start_word + index, level)
         return stream
+
+
+def full_words(entry):
+    """Converter words that a burst fills from its first sample to its last."""
+    first = entry.start_word + (1 if entry.offset > 0 else 0)
+    return range(first, entry.start_word + entry.words)
+
+
+def word_level(samples, word):
+    """Squelch magnitude sum of one converter word over the four lanes."""
+    block = samples[:, word * channel.SAMPLES_PER_WORD:(word + 1) * channel.SAMPLES_PER_WORD].astype(np.int64)
+    return int(np.where(block < 0, -block - 1, block).sum())
+
+
+def set_word_level(samples, word, level):
+    """Scales one converter word of the four lanes to a squelch magnitude sum, keeping every sign."""
+    span = slice(word * channel.SAMPLES_PER_WORD, (word + 1) * channel.SAMPLES_PER_WORD)
+    block = samples[:, span].astype(np.int64)
+    negative = block < 0
+    magnitude = np.where(negative, -block - 1, block)
+    total = int(magnitude.sum())
+    if total > level:
+        magnitude = magnitude * level // total
+    flat = magnitude.reshape(-1)
+    order = np.argsort(-flat, kind="stable")
+    step = 0
+    while int(flat.sum()) < level:
+        k = order[step % flat.size]
+        if flat[k] < channel.SAMPLE_MAX:
+            flat[k] += 1
+        step += 1
+    samples[:, span] = np.where(negative, -magnitude - 1, magnitude)
 
 
 class Timeline:
@@ -219,12 +267,13 @@ class Timeline:
         self.rng = np.random.default_rng(case.seed + 104729)
 
     def add(self, onu, start_word, words, ppm=0.0, offset=None, amplitude=None, present=True, gains=None, late=0,
-            lane_shift=None):
+            lane_shift=None, **levels):
         if offset is None:
             offset = float(self.rng.uniform(2.0, 21.0))
         if amplitude is None:
             amplitude = float(self.rng.uniform(10.0, 15.0))
-        entry = Entry(onu, int(start_word), offset, int(words), ppm, amplitude, present, gains, int(late), lane_shift)
+        entry = Entry(onu, int(start_word), offset, int(words), ppm, amplitude, present, gains, int(late), lane_shift,
+                      **levels)
         self.case.entries.append(entry)
         return entry
 
@@ -321,7 +370,7 @@ def case_back_to_back():
 
 
 def case_close_windows():
-    case = Case("close_windows", 15, 7400, phases=(500, 700, 900, 100),
+    case = Case("close_windows", 15, 8800, phases=(500, 700, 900, 100),
                 note="short bursts with the next window opening at once, a miss followed closely, "
                      "a burst announced 80 words late, and a train of short bursts past 64 in BURST_COUNT")
     line = Timeline(case)
@@ -346,9 +395,24 @@ def case_close_windows():
     line.add(0x58, line.next_start(), 60, 25.0, late=late)
     line.add(0x59, line.next_start(late + 100), 200, -25.0)
 
-    # short bursts of eight ONUs in turn at the minimum gap
+    # The correlator starts on the second word before the first one that reaches the squelch
+    # level. The first burst stays just under it for its start word and the full word after it,
+    # so its start word is the first word the correlator evaluates. The second sits at the level
+    # in every full word, so it opens the correlator and the squelch keeps it going. The third is
+    # a preamble just under the level, which the correlator must never see.
+    line.add(0x5A, line.next_start(200), 60, 15.0, offset=12.0, amplitude=12.0,
+             levels=(SQUELCH_WORD - 60, SQUELCH_WORD - 1), peak_read=True)
+    line.add(0x5B, line.next_start(PEAK_READ_GAP), 40, -15.0, offset=9.0, amplitude=3.8, level=SQUELCH_WORD,
+             peak_read=True)
+    under = line.add(0x5C, line.next_start(PEAK_READ_GAP), 40, 0.0, offset=9.0, amplitude=3.8,
+                     level=SQUELCH_WORD - 1, below_squelch=True)
+    case.miss_reads.append(under.start_word + 300)
+
+    # short bursts of eight ONUs in turn at the minimum gap, the first after the missed window
+    start = under.start_word + regs.win_half + corr.TAKE_AFTER_MISS + 24
     for i in range(TRAIN_BURSTS):
-        line.add(0xC0 + i % 8, line.next_start(), 30, float(line.rng.uniform(-60.0, 60.0)))
+        line.add(0xC0 + i % 8, start, 30, float(line.rng.uniform(-60.0, 60.0)))
+        start = line.next_start()
     return case
 
 
@@ -599,7 +663,7 @@ def check_detections(case, segment, model, offset):
     offset += max(case.delays, key=case.delays.count)
     problems = []
     for entry, burst in zip(segment.entries, model.bursts):
-        if not entry.present or entry.late:
+        if not entry.present or entry.late or entry.below_squelch:
             if burst.detection is not None:
                 problems.append(f"descriptor of ONU {entry.onu:02x} without a burst in its window detects one")
             continue
@@ -610,6 +674,29 @@ def check_detections(case, segment, model, offset):
         if abs(error) > 1.5:
             problems.append(f"burst of ONU {entry.onu:02x} at word {entry.start_word} is detected "
                             f"{error:+.1f} samples away from its preamble")
+    return problems
+
+
+def check_levels(case, stream):
+    """Bursts set to a squelch level open the correlator exactly where they are meant to."""
+    problems = []
+    for entry in case.entries:
+        if not entry.present or entry.level is None and entry.levels is None:
+            continue
+        before = [word_level(stream.samples, word) for word in range(entry.start_word - 20, entry.start_word)]
+        levels = {word: word_level(stream.samples, word) for word in range(entry.start_word, entry.start_word + entry.words + 2)}
+        opening = next((word for word in sorted(levels) if levels[word] >= SQUELCH_WORD), None)
+        if max(before) >= SQUELCH_WORD:
+            problems.append(f"burst of ONU {entry.onu:02x} has a word at the squelch level before its start")
+        if entry.below_squelch:
+            if opening is not None:
+                problems.append(f"burst of ONU {entry.onu:02x} reaches the squelch level at word {opening}")
+            continue
+        if entry.levels is not None and opening != entry.start_word + len(entry.levels):
+            problems.append(f"burst of ONU {entry.onu:02x} opens the correlator at word {opening}, "
+                            f"not {entry.start_word + len(entry.levels)}")
+        if entry.level is not None and (opening != full_words(entry)[0] or levels[opening] != entry.level):
+            problems.append(f"burst of ONU {entry.onu:02x} does not open the correlator at its level")
     return problems
 
 
@@ -659,7 +746,7 @@ def run_case(case, margins=True, strict=True):
     stream = case.stream()
     bursts = []
     models = []
-    problems = []
+    problems = check_levels(case, stream)
     for segment in segments(case):
         model, offset = model_segment(case, stream, segment)
         problems += check_detections(case, segment, model, offset)
@@ -750,11 +837,19 @@ def build_ring_readback(case, result):
 def build_peak_reads(case, result):
     """Read the peak value and sample of every burst found, before the next one is searched."""
     for entry, burst in zip(case.entries, result.bursts):
-        if burst.detection is None:
+        if burst.detection is None or not (case.peak_reads or entry.peak_read):
             continue
         word = entry.start_word + PEAK_READ_AFTER
         case.ring.append(RingOp(word, 0, "r", LAST_PEAK_VALUE, burst.detection.value))
         case.ring.append(RingOp(word, 0, "r", LAST_PEAK_SAMPLE, burst.detection.start_sample))
+
+
+def build_miss_reads(case, result):
+    """Read MISS_COUNT, which counts every descriptor announced before the read that found nothing."""
+    for word in case.miss_reads:
+        misses = sum(1 for entry, burst in zip(case.entries, result.bursts)
+                     if burst.detection is None and entry.start_word + entry.late < word)
+        case.ring.append(RingOp(word, 0, "r", MISS_COUNT, misses & 0xFF))
 
 
 def lane_changes(model):
@@ -795,8 +890,10 @@ def build(case_builder, margins=True, strict=True):
     result = run_case(case, margins, strict)
     if case.readback:
         build_ring_readback(case, result)
-    if case.peak_reads:
+    if case.peak_reads or any(entry.peak_read for entry in case.entries):
         build_peak_reads(case, result)
+    if case.miss_reads:
+        build_miss_reads(case, result)
     if case.lane_reads:
         build_lane_reads(case, result)
     case.ring.sort(key=lambda op: op.word)

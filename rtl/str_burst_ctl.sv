@@ -82,9 +82,9 @@ module str_burst_ctl (
   localparam logic [1:0] LANE_ALIGNED   = 2'd2;
 
   // correlator result latency and the lead of its start before the window
-  localparam logic [11:0]        RESULT_LATENCY = 12'd8;
-  localparam logic signed [12:0] START_MARGIN   = 13'sd25;
-  localparam logic [3:0]         FLUSH_CLOCKS   = 4'd11;
+  localparam logic [11:0]        RESULT_LATENCY = 12'd9;
+  localparam logic signed [12:0] START_MARGIN   = 13'sd26;
+  localparam logic [3:0]         FLUSH_CLOCKS   = 4'd12;
   localparam logic [4:0]         GATE_LAG       = 5'd20;
 
   // Timestamp, kept to 12 bits because the arrival field spans 4096 clocks.
@@ -141,7 +141,9 @@ module str_burst_ctl (
   logic candidate;
   logic later_wins;
   logic end_now;
+  logic end_at_start;
   logic flushed;
+  logic deciding;
 
   always_comb begin
     any_unaligned = 1'b0;
@@ -156,6 +158,11 @@ module str_burst_ctl (
   assign candidate  = flushed && in_window && peak_value >= corr_thr;
   assign later_wins = peak_value > best_value;
   assign end_now    = (quiet && word_count >= 21'(min_len) + 21'd5) || word_count == length_limit;
+  assign deciding   = state == SEARCH && armed;
+
+  // The decision comes a clock after the start word's first squelch sum when the earlier word
+  // wins, so with MIN_LEN at 0 that sum ends the burst there.
+  assign end_at_start = !later_wins && quiet && min_len == 8'd0;
   assign pop        = state == IDLE && head_valid && !head_busy;
 
   always_ff @(posedge clk) begin
@@ -191,7 +198,7 @@ module str_burst_ctl (
         word_count <= word_count + 21'd1;
       end
 
-      if (measure_pending && word_count == 21'd6) begin
+      if (measure_pending && word_count == 21'd7) begin
         measure_pending <= 1'b0;
       end
 
@@ -227,13 +234,14 @@ module str_burst_ctl (
             measure_pending <= any_unaligned;
             burst_event     <= !any_unaligned;
             align_event     <= any_unaligned;
-            state           <= BURST;
+            ending_count    <= '0;
+            state           <= end_at_start ? ENDING : BURST;
             if (later_wins) begin
               best_value  <= peak_value;
               best_sample <= peak_sample;
-              word_count  <= 21'd4;
+              word_count  <= 21'd5;
             end else begin
-              word_count <= 21'd5;
+              word_count <= 21'd6;
             end
           end else if (candidate) begin
             armed       <= 1'b1;
@@ -267,15 +275,17 @@ module str_burst_ctl (
     end
   end
 
-  assign corr_run    = state == SEARCH || ((state == BURST || state == ENDING) && word_count < 21'd6);
+  assign corr_run    = state == SEARCH || ((state == BURST || state == ENDING) && word_count < 21'd7);
   assign raw_run     = state == SEARCH || state == BURST || state == ENDING;
   assign squelch_run = raw_run;
 
   // replay register, bit d holds word tstamp - d of a forwarded burst, emit holds word tstamp - 9
+  // Word F is marked at the decision itself when the earlier word wins.
   logic        emit;
   logic [62:10] replay;
 
-  assign emit = forwarded && (state == BURST || state == ENDING) && word_count >= 21'd5;
+  assign emit = (deciding && !later_wins && !any_unaligned)
+              || (forwarded && (state == BURST || state == ENDING) && word_count >= 21'd5);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -314,7 +324,7 @@ module str_burst_ctl (
         lag_count <= lag_count - 5'd1;
       end
 
-      if (state == SEARCH && armed && !any_unaligned) begin
+      if (deciding && !any_unaligned) begin
         head_busy <= 1'b1;
       end else if (trk_ctl[0][CTL_FIRST]) begin
         head_busy <= 1'b0;
@@ -332,7 +342,7 @@ module str_burst_ctl (
   // lanes: start, alignment, hold
   logic measure_now;
 
-  assign measure_now = measure_pending && word_count == 21'd6;
+  assign measure_now = measure_pending && word_count == 21'd7;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic [1:0]        state_now;

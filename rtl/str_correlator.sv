@@ -1,10 +1,15 @@
 // Sign-bit preamble correlator and squelch of the four lanes
 //
-// Each lane keeps the sign bits of its last three words and correlates every second sample against
+// Each lane keeps the sign bits of its last four words and correlates every second sample against
 // its 32-bit preamble at all 24 positions of the oldest word. Popcounts, the four-lane sum and the
-// word maximum take five registered stages, so the word peak of start word g leaves eight clocks
+// word maximum take five registered stages, so the word peak of start word g leaves nine clocks
 // after word g was in the raw input register. The squelch sums the sample magnitudes of four words
 // on a clock gate of its own, which stays open after the correlator stops.
+//
+// During a search only the sign history runs until a word's magnitude sum reaches the squelch
+// level of one word (8 SQ_THR). The popcounts and everything after them are held until then, and
+// a held word comes out with zero peaks. The extra history word lets the correlator start on the
+// two words before the one that opened it, which covers an early lane's peak.
 module str_correlator (
   input  logic             clk,
   input  logic             rst_n,
@@ -94,6 +99,38 @@ module str_correlator (
 
   assign reset_active = !rst_n;
 
+  // energy gate
+  // Every pipeline stage takes zeros for DRAIN_CLOCKS clocks after the correlator stops, so a held
+  // stage never keeps an old preamble that a later search could find.
+  localparam logic [3:0] DRAIN_CLOCKS = 4'd10;
+
+  logic       running;
+  logic [3:0] drain_count;
+  logic       front_run;
+  logic       back_run;
+  logic [1:0] squelch_ran;
+  logic       squelch_energy;
+
+  assign front_run = running | (drain_count == DRAIN_CLOCKS);
+  assign back_run  = running | (drain_count != 4'd0);
+
+  // The squelch parts hold a word of this search only after two clocks of squelch_run.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running     <= 1'b0;
+      drain_count <= '0;
+      squelch_ran <= '0;
+    end else begin
+      running     <= corr_run & (running | (&squelch_ran & squelch_energy));
+      squelch_ran <= {squelch_ran[0], squelch_run};
+      if (running) begin
+        drain_count <= DRAIN_CLOCKS;
+      end else if (drain_count != 4'd0) begin
+        drain_count <= drain_count - 4'd1;
+      end
+    end
+  end
+
   // per-lane stage 2 sums for the four-lane total
   logic [LANES-1:0][SAMPLES-1:0][5:0] lane_sum_next;
 
@@ -112,7 +149,7 @@ module str_correlator (
 
     str_clock_gate u_front_gate (
       .clk          (clk),
-      .enable       (corr_run),
+      .enable       (front_run),
       .reset_active (reset_active),
       .scan_en      (scan_en),
       .gclk         (front_clk)
@@ -120,16 +157,16 @@ module str_correlator (
 
     str_clock_gate u_back_gate (
       .clk          (clk),
-      .enable       (corr_run),
+      .enable       (back_run),
       .reset_active (reset_active),
       .scan_en      (scan_en),
       .gclk         (back_clk)
     );
 
-    // sign history, words g-1 to g-3
+    // sign history, words g-1 to g-4
     logic [SAMPLES-1:0] sign_now;
-    logic [SAMPLES-1:0] sign_history [3];
-    logic [2:0]         mask_history;
+    logic [SAMPLES-1:0] sign_history [4];
+    logic [3:0]         mask_history;
 
     always_comb begin
       for (int k = 0; k < SAMPLES; k++) begin
@@ -142,20 +179,23 @@ module str_correlator (
         sign_history[0] <= '0;
         sign_history[1] <= '0;
         sign_history[2] <= '0;
+        sign_history[3] <= '0;
         mask_history    <= '0;
       end else begin
         sign_history[0] <= sign_now;
         sign_history[1] <= sign_history[0];
         sign_history[2] <= sign_history[1];
-        mask_history    <= {mask_history[1:0], word_mask[l]};
+        sign_history[3] <= sign_history[2];
+        mask_history    <= {mask_history[2:0], word_mask[l]};
       end
     end
 
-    // matches against the preamble, sample j of the window is in word g-3+j/24
+    // matches against the preamble, sample j of the window is in word g-4+j/24
+    // The window is forced to zero while held, so that the popcounts do not follow the history.
     logic [4*SAMPLES-1:0] window;
     logic [31:0]          match [SAMPLES];
 
-    assign window = {sign_now, sign_history[0], sign_history[1], sign_history[2]};
+    assign window = {sign_history[0], sign_history[1], sign_history[2], sign_history[3]} & {4*SAMPLES{running}};
 
     always_comb begin
       for (int k = 0; k < SAMPLES; k++) begin
@@ -181,7 +221,7 @@ module str_correlator (
           half_count[k][0] <= count_ones16(match[k][15:0]);
           half_count[k][1] <= count_ones16(match[k][31:16]);
         end
-        span_mask <= word_mask[l] | (|mask_history);
+        span_mask <= !running | (|mask_history);
       end
     end
 
@@ -304,7 +344,7 @@ module str_correlator (
 
   str_clock_gate u_total_gate (
     .clk          (clk),
-    .enable       (corr_run),
+    .enable       (back_run),
     .reset_active (reset_active),
     .scan_en      (scan_en),
     .gclk         (total_clk)
@@ -402,6 +442,8 @@ module str_correlator (
 
   assign word_sum_next = ((12'(part[0][0]) + 12'(part[0][1])) + (12'(part[1][0]) + 12'(part[1][1])))
                        + ((12'(part[2][0]) + 12'(part[2][1])) + (12'(part[3][0]) + 12'(part[3][1])));
+
+  assign squelch_energy = word_sum_next >= {1'b0, squelch_threshold, 3'b000};
 
   // The sum of four words is compared as one pair against the threshold less the other pair,
   // which keeps a single carry chain in each stage.

@@ -10,13 +10,18 @@ PREAMBLE_SYMBOLS = 32
 PREAMBLE_SEEDS = (0x07, 0x0D, 0x2C, 0x30)
 
 # correlator and control timing, in clocks of the word tags
-RESULT_LATENCY = 8
+RESULT_LATENCY = 9
 START_LEAD = 16
 FIRST_CANDIDATE = 3
 TAKE_AFTER_END = 10
 TAKE_AFTER_HEAD = 64
-TAKE_AFTER_MISS = 10
-SKEW_APPLIED = 11
+TAKE_AFTER_MISS = 11
+SKEW_APPLIED = 12
+
+# The correlator of a search runs from the second word before the first one whose magnitude sum
+# reaches 8 SQ_THR, the squelch threshold's share of one word, and a word before that has no peak.
+ENERGY_PER_THRESHOLD = 8
+RUN_LEAD = 2
 
 
 def lfsr_bits(seed, count=PREAMBLE_SYMBOLS):
@@ -123,6 +128,31 @@ def word_peaks(stream):
         lane_value=m.max(axis=2),
         lane_sample=m.argmax(axis=2),
     )
+
+
+def held(peaks, first_run):
+    """Word peaks with every word before first_run held at zero, as the correlator gives them."""
+    cut = max(0, min(first_run, len(peaks.value)))
+    out = WordPeaks(peaks.value.copy(), peaks.sample.copy(), peaks.lane_value.copy(), peaks.lane_sample.copy())
+    out.value[:cut] = 0
+    out.sample[:cut] = 0
+    out.lane_value[:, :cut] = 0
+    out.lane_sample[:, :cut] = 0
+    return out
+
+
+def first_run_word(squelch, start_clock, regs):
+    """First word that the correlator evaluates in a search starting at start_clock.
+
+    The squelch parts hold words of the search from start_clock + 1, since the raw input register
+    starts with the search.
+    """
+    v, _ = squelch
+    level = ENERGY_PER_THRESHOLD * regs.sq_thr
+    for w in range(max(start_clock + 1, 0), len(v)):
+        if v[w] >= level:
+            return w - RUN_LEAD
+    return len(v)
 
 
 def squelch_sums(stream):
@@ -259,7 +289,8 @@ def search(stream, descriptors, regs=None, lane_states=None, lane_events=()):
             free = take + 2
             continue
         start_clock = max(take + 2, centre - regs.win_half - START_LEAD)
-        found = find_start(peaks, centre, regs.win_half, regs.corr_thr, start_clock)
+        searched = held(peaks, first_run_word(squelch, start_clock, regs))
+        found = find_start(searched, centre, regs.win_half, regs.corr_thr, start_clock)
         if found is None:
             results.append(None)
             free = centre + regs.win_half + TAKE_AFTER_MISS
@@ -272,7 +303,7 @@ def search(stream, descriptors, regs=None, lane_states=None, lane_events=()):
         alignment = "unaligned" in lane_states
         detection = Detection(onu, centre, start_clock, w1, start_word, start_sample, value, alignment)
         for lane in range(LANES):
-            peak_value, peak_position = lane_peak(peaks, lane, start_word)
+            peak_value, peak_position = lane_peak(searched, lane, start_word)
             skew = measured_skew(peak_position - detection.position)
             detection.lane_peaks.append((peak_value, peak_position))
             detection.skew.append(skew)
