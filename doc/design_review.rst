@@ -190,7 +190,7 @@ runs are those of the testbench document, and a test marked planned does not exi
      - The skew is measured from a burst's preamble, but that burst's head is already in the delay
        line, so the correction reaches the lane in the middle of the burst that measured it.
      - A burst detected while any lane is unaligned is an alignment burst. It sets the skew from
-       its cycle F + 11, inside its own payload, and is not forwarded, so no forwarded burst sees
+       its cycle F + 12, inside its own payload, and is not forwarded, so no forwarded burst sees
        the jump.
      - Bench ``+test=phases`` (the alignment burst is not forwarded, every later burst aligned).
    * - S5

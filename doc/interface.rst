@@ -482,7 +482,8 @@ returns 0. Counters wrap at 256.
      - ``SQ_THR``
      - rw
      - 0x20
-     - squelch threshold, the squelch sum is compared with 32 ``SQ_THR``
+     - squelch threshold, the squelch sum is compared with 32 ``SQ_THR``. A word whose magnitude
+       sum reaches 8 ``SQ_THR`` starts the correlator in a search.
    * - 0x04
      - ``MIN_LEN``
      - rw
@@ -848,7 +849,7 @@ FIFO start and lane skew
 
 The top sends ``fifo_start`` only to a stopped lane, 32 clocks after its ``adc_in_reset`` has
 fallen. It changes ``lane_skew`` of a lane only in two cases: to the measured value from cycle
-F + 11 of an alignment burst, which is never forwarded, and back to 0 when the lane is stopped, when
+F + 12 of an alignment burst, which is never forwarded, and back to 0 when the lane is stopped, when
 the lane is held. No forwarded burst therefore sees a read-pointer jump.
 
 Back-to-back bursts and the minimum gap

@@ -508,10 +508,15 @@ gates follow the burst.
      - gated
      - on
      - on
-   * - correlator
+   * - correlator sign history
      - top
      - gated
      - on
+     - on until the lane peaks are measured
+   * - correlator popcounts and peak stages
+     - top
+     - gated
+     - held until a word reaches the squelch level
      - on until the lane peaks are measured
    * - squelch
      - top
@@ -542,6 +547,13 @@ correlator and squelch, of 114,000). Seven of the eight FIFO words hold in any c
 Farrow datapaths that stay gated have the highest activity at full load, so we expect the ratio
 to stay under 20%. This is an estimate until it is measured on the routed databases with the
 testbench's sustained workload.
+
+Run top_route_1 measured 38% (46.2 of 122.6 mW at TT), and the correlator alone drew 20.8 mW
+of the idle, since it searched on converter noise for as long as a window was open. The
+correlator therefore waits for signal energy (section Correlator below). The lanes (15.9 mW),
+the delay line (3.5 mW), the raw input registers (2.1 mW) and the core clock trunk (1.8 mW)
+already add up to 19.0% of the full load in that run, so the target is out of reach without a
+change of the lane or of the raw path. The figures are in the run record of the idle power.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -834,10 +846,25 @@ correlation counts the preamble bits that agree with every second sample::
     M(p)   = m_0(p) + m_1(p) + m_2(p) + m_3(p)                            (0 to 128)
 
 ``m_l(p)`` is forced to 0 when lane l is masked in any of the words g to g + 3, where g is the word
-of p. The correlator keeps the sign bits of the last three words (the history, 288 bits) beside the
-raw input register, and it evaluates all 24 positions of word g once word g + 3 is in the raw
-input register. Its result for word g is ready eight clocks after word g was in the raw input
+of p. The correlator keeps the sign bits of the last four words (the history, 384 bits) beside the
+raw input register, and it evaluates all 24 positions of word g once word g + 4 is in the raw
+input register. Its result for word g is ready nine clocks after word g was in the raw input
 register.
+
+During a search the history always runs, but the popcounts and the peak stages are held until
+the squelch sees signal energy: a word whose magnitude sum V (section Squelch and burst end) reaches
+8 ``SQ_THR``, the squelch threshold's share of one word. The first word after C0 that does so,
+word e, is in the squelch's first stage in cycle e + 1, and the popcounts run from cycle e + 2
+until the search ends. They then evaluate word e - 2 first. A held word has peaks of 0 at
+sample 0 for the total and for every lane, and the stages drain to zeros for 10 clocks after each
+search, so a held stage never keeps an old preamble.
+
+The lead of two words covers every word that a burst at or above the squelch level needs. Such a
+burst's first full word, wP + 1 at the latest, opens the correlator, which then starts on wP - 1
+or earlier. That is early enough for an arming word wP - 1 and for the lane peak of a lane one
+word early. A lane peak in word wP - 2 needs a start on sample 0 of wP, and then wP itself opens
+the correlator. A signal that stays under the squelch level in every word is never correlated,
+which matches the squelch, since it would end such a burst at its minimum length.
 
 For each word, the correlator reduces the 24 positions to a word peak, the largest M with its
 sample k, where the lowest k wins a tie. It does the same for each lane's ``m_l``.
@@ -926,7 +953,7 @@ A burst detected while any lane is unaligned is an alignment burst. It measures 
 unaligned lane and is not forwarded. It gets no lookup, no ``burst_load`` and no gate, and the mask
 of every lane stays 0 for all its words. A lane whose peak stays below ``LANE_THR`` remains
 unaligned, and the next burst is again an alignment burst. Aligned lanes keep their skew, and
-stopped lanes do not block forwarding. The new ``lane_skew`` is driven from cycle F + 11, so the
+stopped lanes do not block forwarding. The new ``lane_skew`` is driven from cycle F + 12, so the
 read pointer jumps inside the alignment burst's own payload and no forwarded burst sees it. After a
 core reset every lane is unaligned once started, so the first burst after a core reset is always
 an alignment burst and is lost.
@@ -950,7 +977,7 @@ measured.
 The end is known in cycle L + 6. The next descriptor is taken from cycle L + 10 on, so a search
 never overlaps a burst on the raw side. After a forwarded burst it is also not taken before cycle
 F + 64, when the burst's first word has reached the lanes. An alignment burst ends in the same way.
-After a miss, the next descriptor is taken in cycle 16A + H + 10.
+After a miss, the next descriptor is taken in cycle 16A + H + 11.
 
 Burst control timing
 ^^^^^^^^^^^^^^^^^^^^
