@@ -17,7 +17,7 @@ final-top: $(TOP)/6_final.gds
 
 # build folder, design, views of the level's macros
 define backend_rules
-$(1)/5_1_cts.odb: $(call stamp,$(1)/4_place.odb $(3) flow/cts.tcl flow/libraries.tcl constraints/$(2).func.sdc)
+$(1)/5_1_cts.odb: $(call stamp,$(1)/4_place.odb $(3) flow/cts.tcl $(wildcard flow/$(2)/cts_extra.tcl) flow/libraries.tcl constraints/$(2).func.sdc)
 	$$(call backend_stage,$(1),$(2),flow/cts.tcl,5_1_cts.log)
 
 # Functional repair first, then hold of the shift paths on its result.

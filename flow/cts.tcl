@@ -199,15 +199,9 @@ if {$design eq "amethyst_str"} {
   puts [format "cts: %d delay buffers behind %d clock gates" $padding [dict size $gates]]
 }
 
-# macro clock nets
-# Every macro pin first arrives well before the registers. Each then takes delay buffers in
-# front of it, one at a time with the arrival measured at SS, until it reaches its target.
-if {[llength $hung_clocks] > 0} {
-  estimate_parasitics -placement
-  set register_mean [register_arrival core_clk]
-  puts [format "cts: core registers at %.1f ps mean (SS), lane insertion %.1f ps" $register_mean $lane_insertion]
-
-  # targets
+# Each macro's target arrival at SS: a lane its own insertion before the core registers' mean,
+# an SRAM its lead before the earliest register in its input cone.
+proc macro_targets {hung_clocks register_mean} {
   set macros {}
   foreach {inst iterm lead} $hung_clocks {
     set name [$inst getName]
@@ -236,6 +230,18 @@ if {[llength $hung_clocks] > 0} {
     }
     dict set macros $name [dict create inst $inst pins [list $iterm] target $target]
   }
+  return $macros
+}
+
+# macro clock nets
+# Every macro pin first arrives well before the registers. Each then takes delay buffers in
+# front of it, one at a time with the arrival measured at SS, until it reaches its target.
+if {[llength $hung_clocks] > 0} {
+  estimate_parasitics -placement
+  set register_mean [register_arrival core_clk]
+  puts [format "cts: core registers at %.1f ps mean (SS), lane insertion %.1f ps" $register_mean $lane_insertion]
+
+  set macros [macro_targets $hung_clocks $register_mean]
 
   # one net a macro from the port
   # Each macro gets a chain of BUFx12 repeaters of its own from a root buffer at the port,
@@ -276,6 +282,13 @@ if {[llength $hung_clocks] > 0} {
       $iterm connect $net
     }
     incr index
+  }
+
+  # level additions
+  # A level's own file may change the trees here, before each macro is padded to its target.
+  set extra flow/$design/cts_extra.tcl
+  if {[file exists $extra]} {
+    source $extra
   }
 
   # delay in front of each macro

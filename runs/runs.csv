@@ -32,3 +32,7 @@ top_route_2,amethyst_str,cts,-151.8,-10602,-125.7,,,58635,22c4225,macro repeater
 top_route_2,amethyst_str,repair,-28.2,-308.4,4.4,,,58848,22c4225,896 hold buffers; 615 input port buffers in the rows under the lanes; scan hold 10.1
 top_route_2,amethyst_str,groute,-287.4,-9140,7.3,0,,58975,22c4225,-346.4 before repair; tracker cells 60 um down the side channels; stopped
 top_route_3,amethyst_str,place,,,,,,,1467114,54 um strip with soft blockages in the side channels; global placement diverged (GPL-1010 at 5000 iterations; overflow 0.36); repair_design in detailed placement then buffered almost every net (174129 buffers) and the run was stopped
+top_route_4,amethyst_str,place,-19.1,,,,,58451,892ddd8,gpl reverted to its snapshot at overflow 0.164; repair_design 699 buffers on 54 nets; ideal clocks
+top_route_4,amethyst_str,cts,-152.5,,-124.4,,,,892ddd8,before repair; macro chains late: u_lane0 252.1 against 183.3 ps target; regfile 0 267.2 against 224.3
+top_route_4,amethyst_str,repair,12.2,,6.1,,,,892ddd8,617 input and 498 output port buffers; 698 hold buffers; scan 7 hold buffers
+top_route_4,amethyst_str,groute,-9.9,-97.6,-8.0,0,,58921,74b4126,-146.8 before repair; gated launch 92 ps after free capture; the build folder was lost during detailed route
