@@ -140,12 +140,29 @@ global_route -end_incremental -congestion_report_file $build/6_3_congestion_$mod
 # The router can stop with DRT-1231 where a changed cell takes a neighbour's only pin access,
 # as on the routed top, on a net that no edit touched. The wires of every net on the named
 # cell are then destroyed too and the route runs again, twice at most. A round that still
-# stops is dropped: the database stays as it was routed, and its misses go to sign-off.
+# stops, or ends with violations, is dropped: the database stays as it was routed, and its
+# misses go to sign-off.
 set routed 0
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set route_log $build/6_3_eco_route_${mode}_$attempt.log
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $build/6_3_eco_drc_$mode.rpt -verbose 1]} message]} {
-    set routed 1
+  set drc_report $build/6_3_eco_drc_$mode.rpt
+  file delete $drc_report
+  if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
+    # The router also ends without an error once its iterations run out, with violations left:
+    # on the top, 403 spacing faults of gated clock roots against the rails after 64 iterations.
+    # Such a round is dropped like one that stopped.
+    if {![file exists $drc_report]} {
+      puts "eco: detailed route wrote no violation report in try $attempt"
+    } else {
+      set report [open $drc_report]
+      set violations [regexp -all -line {^violation type:} [read $report]]
+      close $report
+      if {$violations == 0} {
+        set routed 1
+      } else {
+        puts "eco: detailed route ended with $violations violations in try $attempt"
+      }
+    }
     break
   }
   set log [open $route_log]

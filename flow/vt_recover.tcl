@@ -191,6 +191,63 @@ set count_before [flavour_count]
 report_flavours before $count_before
 report_timing_figures "func before" $start
 
+# setup by faster flavours
+# A swap moves no wire, so the last setup misses of the routed database, which an ECO round
+# can only repair with a new detailed route, are taken here: the signal cells of every path
+# under 0 ps at SS go one flavour faster (RVT to LVT, LVT to SLVT), three rounds at most.
+# Clock cells, clock gates and flops keep theirs, as below. The swaps are written to the swap
+# file with the recovery's, so that the scan session checks them too, and the recovery then
+# starts from the repaired figures.
+proc faster_flavour_cells {} {
+  set names {}
+  set path_ends [find_timing_paths -path_delay max -scenes SS -slack_max 0.0 \
+                   -group_path_count 1000 -endpoint_path_count 1]
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set db_inst [sta::sta_to_db_inst [$pin instance]]
+      if {$db_inst eq "NULL"} continue
+      set master [[$db_inst getMaster] getName]
+      if {[[$db_inst getMaster] getType] ne "CORE" || [string match ICG* $master]
+          || [regexp {^(SDF|DFF|DLL)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master]} continue
+      set clock 0
+      foreach iterm [$db_inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {!$clock} {
+        dict set names [$db_inst getName] $db_inst
+      }
+    }
+  }
+  return $names
+}
+set speedups {}
+for {set round 1} {$round <= 3 && [dict get $start setup] < 0.0} {incr round} {
+  set cells [faster_flavour_cells]
+  dict for {name db_inst} $cells {
+    set master [[$db_inst getMaster] getName]
+    regsub {_(R|L)$} $master [expr {[string match *_R $master] ? "_L" : "_SL"}] faster
+    set faster_master [[ord::get_db] findMaster $faster]
+    if {$faster_master eq "NULL"} {
+      dict unset cells $name
+      continue
+    }
+    $db_inst swapMaster $faster_master
+    dict set speedups $name $db_inst
+  }
+  set repaired [timing_figures]
+  puts [format "vt_recover: setup round %d: %d cells one flavour faster, setup SS %.2f ps, hold FF %.2f ps" \
+          $round [dict size $cells] [dict get $repaired setup] [dict get $repaired hold]]
+  if {[dict get $repaired hold] < [dict get $start hold] && [dict get $repaired hold] < 0.0} {
+    fail "faster flavours broke hold at FF"
+  }
+  set start $repaired
+  if {[dict size $cells] == 0} break
+}
+set setup_bound [expr {min([dict get $start setup], $margin)}]
+
 # candidates
 # Clock buffers and inverters, clock gates, flops and every cell with a pin on a clock net
 # keep their flavour, since a slower clock cell changes skew and can break hold.
@@ -319,6 +376,9 @@ puts "vt_recover: $slew_back cells put back for their slew"
 # again on the rest.
 for {set attempt 1} {1} {incr attempt} {
   set file [open $swap_file w]
+  dict for {name db_inst} $speedups {
+    puts $file "$name [[$db_inst getMaster] getName]"
+  }
   dict for {name cell} $candidates {
     lassign $cell inst db_inst master
     if {[[$db_inst getMaster] getName] ne $master} {
@@ -355,7 +415,7 @@ report_timing_figures "func after" $finish
 dict for {change cells} $changes {
   puts "vt_recover: $change: $cells cells"
 }
-puts "vt_recover: [tcl::mathop::+ 0 {*}[dict values $changes]] cells swapped"
+puts "vt_recover: [tcl::mathop::+ 0 {*}[dict values $changes]] cells swapped, [dict size $speedups] made faster for setup"
 
 if {[llength [timing_failures $finish $start $setup_bound]]} {
   fail [format "func timing after the swaps: setup %.2f ps against %.2f ps, hold %.2f ps against %.2f ps" \
