@@ -194,13 +194,13 @@ report_timing_figures "func before" $start
 # setup by faster flavours
 # A swap moves no wire, so the last setup misses of the routed database, which an ECO round
 # can only repair with a new detailed route, are taken here: the signal cells of every path
-# under 0 ps at SS go one flavour faster (RVT to LVT, LVT to SLVT), three rounds at most.
+# under 5 ps at SS go one flavour faster (RVT to LVT, LVT to SLVT), three rounds at most.
 # Clock cells, clock gates and flops keep theirs, as below. The swaps are written to the swap
 # file with the recovery's, so that the scan session checks them too, and the recovery then
 # starts from the repaired figures.
 proc faster_flavour_cells {} {
   set names {}
-  set path_ends [find_timing_paths -path_delay max -scenes SS -slack_max 0.0 \
+  set path_ends [find_timing_paths -path_delay max -scenes SS -slack_max $::speedup_target \
                    -group_path_count 1000 -endpoint_path_count 1]
   foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
@@ -223,8 +223,9 @@ proc faster_flavour_cells {} {
   }
   return $names
 }
+set speedup_target 5.0
 set speedups {}
-for {set round 1} {$round <= 3 && [dict get $start setup] < 0.0} {incr round} {
+for {set round 1} {$round <= 3 && [dict get $start setup] < $speedup_target} {incr round} {
   set cells [faster_flavour_cells]
   dict for {name db_inst} $cells {
     set master [[$db_inst getMaster] getName]
@@ -246,7 +247,18 @@ for {set round 1} {$round <= 3 && [dict get $start setup] < 0.0} {incr round} {
   set start $repaired
   if {[dict size $cells] == 0} break
 }
-set setup_bound [expr {min([dict get $start setup], $margin)}]
+# The recovery keeps the margin where the start has it. Under the margin it may spend up to
+# 5 ps of the worst path but not go under 0 ps, since swaps off the path still move it a
+# little through their input pins (0.67 ps on a trial of the routed top, which a bound at the
+# start's own figure failed); a start under 0 ps may not get worse.
+set start_setup [dict get $start setup]
+if {$start_setup >= $margin} {
+  set setup_bound $margin
+} elseif {$start_setup >= 0.0} {
+  set setup_bound [expr {max(0.0, $start_setup - 5.0)}]
+} else {
+  set setup_bound $start_setup
+}
 
 # candidates
 # Clock buffers and inverters, clock gates, flops and every cell with a pin on a clock net
