@@ -104,6 +104,7 @@ $(TOP)/4_place.odb: $(call stamp,$(TOP)/4_1_global.odb $(LANE_VIEWS) flow/detail
 
 include flow/backend.mk
 include scripts/targets.mk
+include scripts/handoff.mk
 
 # checks
 early: $(LANE)/4_1_global.odb $(TOP_NETLIST)

@@ -36,3 +36,13 @@ top_route_4,amethyst_str,place,-19.1,,,,,58451,892ddd8,gpl reverted to its snaps
 top_route_4,amethyst_str,cts,-152.5,,-124.4,,,,892ddd8,before repair; macro chains late: u_lane0 252.1 against 183.3 ps target; regfile 0 267.2 against 224.3
 top_route_4,amethyst_str,repair,12.2,,6.1,,,,892ddd8,617 input and 498 output port buffers; 698 hold buffers; scan 7 hold buffers
 top_route_4,amethyst_str,groute,-9.9,-97.6,-8.0,0,,58921,74b4126,-146.8 before repair; gated launch 92 ps after free capture; the build folder was lost during detailed route
+lane_route_4,str_lane,route,,,,0,0,6802,a7e9ea6,rebuilt from an empty build folder; detailed route 18 min 47 s on 8 threads; every stage as run lane_route_3
+lane_route_4,str_lane,signoff,25.3,0,3.5,,0,6754,90354fd,SIGNOFF PASS; 27 checks pass; figures recorded in runs/signoff.csv
+top_route_5,amethyst_str,place,2.0,0,17.0,,,58416,90354fd,rebuilt from an empty build folder; held correlator; gpl converged at overflow 0.0995; repair_design 693 buffers on 44 nets; ideal clocks
+top_route_5,amethyst_str,cts,-128.6,-9803,-124.3,,,58629,90354fd,before repair; register tree root 52.8 ps later for u_lane0's chain (47.2 ps late); every macro within 10 ps of its target
+top_route_5,amethyst_str,repair,14.8,0,10.0,,,58755,90354fd,617 input and 498 output port buffers; 305 hold buffers; scan 13 hold buffers
+top_route_5,amethyst_str,groute,-16.9,-72.3,9.6,0,,58825,90354fd,-85.2 before repair; gated launch 80.8 ps after free capture on the tracker's gain path
+top_route_5,amethyst_str,route,,,,0,0,58825,90354fd,detailed route 37 min 53 s on 8 threads
+top_route_5,amethyst_str,eco,-2.1,,-1.5,,,,32dcdad,functional round's route ended with 403 violations and was dropped (by hand, as the changed script does); scan nothing to repair
+top_route_5,amethyst_str,vt,11.8,,-1.5,,,,95b210a,18 cells one flavour faster for setup; 20787 cells swapped; SLVT 33.2% to 11.4%
+top_route_5,amethyst_str,signoff,6.2,0,-1.5,,0,9935,95b210a,SIGNOFF FAIL; 22 checks pass; slack (hold FF one SI pin), clocks (slew TT) and electrical (2 pins) open; macros, ir, lvs, rtl pass

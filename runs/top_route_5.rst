@@ -96,3 +96,42 @@ was stopped by hand once its route had ended, its logs were kept outside the bui
 its result was replaced by the routed database, which is what the changed script does with such
 a round; the scan round and the later stages then ran from it as ``make`` runs them. The cause,
 gated clock roots that fail spacing after an ECO next to them, is not found.
+
+VT recovery
+-----------
+
+The stage started at setup -2.14 ps at SS and hold -1.52 ps at FF (func). The new first step took
+the signal cells of every path under 5 ps one flavour faster, 18 cells, which gave +11.46 ps;
+the recovery then swapped 20,787 cells to higher thresholds (SLVT share 33.2% to 11.4%) and
+ended at +11.81 ps, hold unchanged::
+
+   vt_recover: setup round 1: 18 cells one flavour faster, setup SS 11.46 ps, hold FF -1.52 ps
+   vt_recover: func after    setup SS     11.81 ps, hold FF    -1.52 ps, 1 hold violations
+
+A first version of the step, with a target of 0 ps and the recovery bound at the start's own
+figure, failed the stage on a trial (recovery moved the worst path 0.67 ps); both were changed
+before the stage ran in this build (commits 32dcdad and 95b210a).
+
+Sign-off
+--------
+
+``signoff run signoff/amethyst_str.toml --record`` on the final database: SIGNOFF FAIL, 22
+checks pass. Setup +6.2 ps at SS (the descriptor input ``desc_valid``), +144.5 at TT and +218.2
+at FF; IR drop 1.47% on VDD and 1.11% on VSS; LVS, DRC and routing clean; the lane views are
+those the top was built with; the RTL comparison proves every output and 6,151 of 7,287
+register next states and finds no difference in 64 random runs; core_clk port skew 23.9 ps.
+Open:
+
+* hold -1.52 ps at FF in func and scan, from ``u_tracker/k2_ted_low[13]`` to the SI pin of
+  ``u_tracker/u_onu_table/valid[1]``, a shift path into a gated group that the flow's scan-mode
+  timing does not see (OpenSTA passes no edge through a clock gate held open by SE), and which
+  the dropped functional ECO round had buffered;
+* clock slew 129.1 ps at TT on 22 of 7,101 clock pins (``u_correlator/g_lane[3].sign_history``);
+* transition 328.0 and 321.6 ps at SS on two pins (``u_ring_node/_244_/Y``, ``place7782/Y``).
+
+The checks macros, ir, lvs and rtl failed only because their pending rows from run top_route_1
+still stood; those rows are removed. ``signoff run --release`` was started on the same database
+after the pending list was brought to these figures.
+
+The picture of the routed top by unit is ``doc/img/amethyst_str_routed.png``, and its global-route
+congestion ``doc/img/amethyst_str_congestion.png`` (mean usage and peak in its caption).

@@ -62,6 +62,7 @@ if {![info exists ::env(CORNER)]} {
 }
 
 source [file join [file dirname [info script]] read_flat.tcl]
+source [file join [file dirname [info script]] sram_clock.tcl]
 set ::clock_tree_built 1
 read_sdc constraints/$top_design.func.sdc
 # Tree figures are nominal, so the OCV derates are taken off.
@@ -116,27 +117,7 @@ foreach clock [get_clocks adc*_clk] {
 if {$top_design eq "amethyst_str"} {
   set leads {}
   foreach sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {
-    set clock_arrival ""
-    set inputs {}
-    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
-      if {[get_property $pin is_clock]} {
-        set clock_arrival [get_property $pin arrival_max_rise]
-      } else {
-        lappend inputs $pin
-      }
-    }
-    set register_arrivals {}
-    foreach register [get_fanin -to $inputs -startpoints_only -only_cells] {
-      foreach clock_pin [get_pins -of_objects $register -filter "is_clock == 1"] {
-        set arrival [get_property $clock_pin arrival_min_rise]
-        if {$arrival ne ""} {
-          lappend register_arrivals $arrival
-        }
-      }
-    }
-    if {$clock_arrival eq "" || [llength $register_arrivals] == 0} {
-      error "no clock or input registers found for [get_full_name $sram]"
-    }
+    lassign [sram_clock_arrivals $sram] clock_arrival register_arrivals
     set lead [expr {[tcl::mathfunc::min {*}$register_arrivals] - $clock_arrival}]
     puts [format "%s at %s: clock %.1f ps, %.1f ps ahead of its earliest input register" [get_full_name $sram] $corner $clock_arrival $lead]
     lappend leads $lead

@@ -6,6 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from netlist import read_netlist
+
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 CELL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
@@ -16,31 +18,6 @@ EXTRA_CLOCKS = 64
 def fail(reason):
     print(f"FAIL: {reason}")
     sys.exit(1)
-
-
-def read_netlist(path):
-    """Instances as {name: (master, {pin: net})}, and assign statements as {left: right}."""
-    text = Path(path).read_text()
-    body = text[text.index(");", text.index("module")) + 2:]
-    instances = {}
-    aliases = {}
-    for statement in body.split(";"):
-        statement = statement.strip()
-        match = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", statement)
-        if match:
-            aliases[match.group(1)] = match.group(2)
-            continue
-        match = re.match(r"([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
-        if not match or match.group(1) in ("input", "output", "wire", "inout"):
-            continue
-        pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|[^(){}\s]+)\s*\)", match.group(3)))
-        # a bus pin is a concatenation, most significant bit first
-        for pin, bits in re.findall(r"\.(\w+)\(\s*\{([^}]*)\}\s*\)", match.group(3)):
-            bits = [bit.strip() for bit in bits.split(",")]
-            for index, bit in enumerate(reversed(bits)):
-                pins[f"{pin}[{index}]"] = bit
-        instances[match.group(2)] = (match.group(1), pins)
-    return instances, aliases
 
 
 def loads_of(instances, aliases):
@@ -105,7 +82,7 @@ def trace(instances, aliases, start, end, blocks):
 
 
 def chains_of(path, blocks):
-    instances, aliases = read_netlist(path)
+    instances, aliases, _ = read_netlist(path)
     ports = sorted({int(m) for m in re.findall(r"scan_in\[(\d+)\]", Path(path).read_text())})
     return [trace(instances, aliases, f"scan_in[{i}]", f"scan_out[{i}]", blocks) for i in ports]
 

@@ -19,11 +19,11 @@ run_target = mkdir -p $(TARGETS_BUILD) && $(2) 2>&1 | tee $(TARGETS_BUILD)/$(1).
 
 .PHONY: targets targets-lane targets-top
 .PHONY: hold-share-lane slvt-share-lane clock-tree-lane flat-timing-lane scan-flush-lane power-ratio-lane
-.PHONY: hold-share-top slvt-share-top clock-tree-top flat-timing-top scan-flush-top power-ratio-top
+.PHONY: hold-share-top slvt-share-top clock-tree-top flat-timing-top scan-flush-top power-ratio-top power-breakdown-top
 
 targets: targets-lane targets-top
 targets-lane: hold-share-lane slvt-share-lane clock-tree-lane flat-timing-lane scan-flush-lane power-ratio-lane
-targets-top: hold-share-top slvt-share-top clock-tree-top flat-timing-top scan-flush-top power-ratio-top
+targets-top: hold-share-top slvt-share-top clock-tree-top flat-timing-top scan-flush-top power-ratio-top power-breakdown-top
 
 # netlists and parasitics
 $(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_LANE_VIEW)/str_lane.spef &: $(call stamp,$(TARGETS_LANE_DB) scripts/extract.tcl flow/libraries.tcl constraints/str_lane.func.sdc)
@@ -72,8 +72,21 @@ scan-flush-top: $(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_TOP_VIEW)/amethyst_str
 power-ratio-top: $(TARGETS_LANE_VIEW)/str_lane.v $(TARGETS_TOP_VIEW)/amethyst_str.v
 	$(call run_target,$@,$(TARGETS_TOP_FILES) OUT=$(TARGETS_BUILD)/power_amethyst_str $(TARGETS_STA) scripts/power_ratio.tcl)
 
+# The breakdown reads the activity runs that power-ratio-top leaves.
+power-breakdown-top: power-ratio-top
+	$(call run_target,$@,$(TARGETS_TOP_FILES) ACTIVITY=$(TARGETS_BUILD)/power_amethyst_str RUN=$(PICTURE_TOP_RUN) OUT=$(TARGETS_BUILD)/power_breakdown $(TARGETS_STA) scripts/power_breakdown.tcl)
+
 # README pictures
+# Cells by unit on the final database and global-route congestion on the global-route database
+# of each level. PICTURE_TOP_RUN and PICTURE_LANE_RUN name the runs in the captions.
+PICTURE_TOP_RUN ?= this build
+PICTURE_LANE_RUN ?= this build
+PICTURE_OPENROAD := QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_init -threads 2
+picture = PICTURE_DB=$(1) PICTURE_KIND=$(2) PICTURE_PNG=$(3) PICTURE_CAPTION="$(4) (run $(5))" $(PICTURE_OPENROAD) scripts/layout_picture.tcl > build/picture_$(notdir $(3:.png=.log)) 2>&1 || { tail -5 build/picture_$(notdir $(3:.png=.log)); exit 1; }
+
 .PHONY: pictures
 pictures:
-	PICTURE_DB=$(TOP)/6_final.odb PICTURE_RESOLUTION=0.8 PICTURE_PNG=doc/img/amethyst_str_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
-	PICTURE_DB=$(LANE)/6_final.odb PICTURE_RESOLUTION=0.5 PICTURE_PNG=doc/img/str_lane_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+	$(call picture,$(TOP)/6_final.odb,units,doc/img/amethyst_str_routed.png,amethyst_str routed: cells by unit,$(PICTURE_TOP_RUN))
+	$(call picture,$(TOP)/6_1_groute.odb,congestion,doc/img/amethyst_str_congestion.png,amethyst_str global route: congestion,$(PICTURE_TOP_RUN))
+	$(call picture,$(LANE)/6_final.odb,units,doc/img/str_lane_routed.png,str_lane routed: cells by unit,$(PICTURE_LANE_RUN))
+	$(call picture,$(LANE)/6_1_groute.odb,congestion,doc/img/str_lane_congestion.png,str_lane global route: congestion,$(PICTURE_LANE_RUN))

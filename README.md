@@ -4,60 +4,58 @@ Amethyst-STR is the burst-mode symbol timing recovery of one upstream port of a 
 
 ![Routed top](doc/img/amethyst_str_routed.png)
 
-The routed top: four lanes in the south row, the nine regfiles and the ONU table in the north strip, the ring and scan pins on the west edge (run top_route_1, tree of commit 87eee7c, made by `make pictures`). The routed lane is in `doc/img/str_lane_routed.png` (run lane_route_3).
+The routed top of run top_route_5, cells coloured by unit: four lanes in the south row, the nine regfiles and the ONU table in the north strip with the tracker (east), correlator (west), delay line, burst control and descriptor queue around them, and the converter-data port buffers in the rows under the lanes. Global-route congestion of the top: `doc/img/amethyst_str_congestion.png`; the routed lane by unit and its congestion: `doc/img/str_lane_routed.png` and `doc/img/str_lane_congestion.png` (run lane_route_4). All four are made by `make pictures` from the build's databases.
 
-**Status: the lane is signed off, the top is not.** `str_lane` gives SIGNOFF PASS (run lane_route_3 on the tree of commit 43e917f, recorded in `runs/signoff.csv`), and a clean clone at commit f556654 rebuilt it to the same final database, netlist, LEF and Liberty byte for byte (the GDS differs in its time stamps only). `amethyst_str` was last routed and signed off in run top_route_1 (SIGNOFF FAIL), and every open item stands in `signoff/pending` with its figure. The flow has since been changed for the top's misses (runs top_route_2 and top_route_3, neither routed); see below.
+**Status: the lane is signed off, the top is not.** Both levels were rebuilt from an empty build folder in runs lane_route_4 and top_route_5 (`runs/lane_route_4.rst`, `runs/top_route_5.rst`) on the trees of commits 90354fd to 95b210a, whose flow differs only in stages that are content-stamped, so the build is that of commit 95b210a (one exception, stated in the run record: the top's functional ECO round was replaced by the routed database by hand once its route had ended with violations, which is what the changed ECO script does). `str_lane` gives SIGNOFF PASS, also under `--release`. `amethyst_str` gives SIGNOFF FAIL with 3 open checks, all in `signoff/pending`: hold -1.5 ps at FF on one shift endpoint, clock slew on 22 of 7,101 clock pins, and 2 pins 2 to 8 ps over the transition limit. Setup, IR, LVS, the lane views, the RTL comparison and DRC now pass on the routed top.
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/runs.csv` and the run records beside it.
+Figures come from the runs named in `runs/runs.csv` and the run records beside it; sign-off figures are recorded in `runs/signoff.csv`.
 
-| target | limit | measured | run, commit | status |
+| target | limit | measured | run | status |
 |---|---|---|---|---|
-| bench, 12 runs | BENCH PASS | 12 of 12 pass at both levels | signoff bench, ffcf4dd | met |
-| valid symbols per lane per 1000 clocks | 11,990 to 12,010 | 12,000 | signoff bench, ffcf4dd | met |
-| mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | signoff mutants, ffcf4dd | met |
-| mutants, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane_route_3 sign-off, 43e917f | met |
-| coverage, top, lines and branches | 90% | 96.4%, 95.5% | signoff coverage, ffcf4dd | met |
-| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | lane_route_3 sign-off, 43e917f | met |
-| lane setup slack, SS / TT / FF | 0 | +25.3, +140.4, +191.6 ps | lane_route_3 sign-off, 43e917f | met |
-| lane hold slack, func, SS / TT / FF | 0 | +25.2, +21.7, +10.4 ps | lane_route_3 sign-off, 43e917f | met |
-| lane hold slack, scan, SS / TT / FF | 0 | +28.3, +13.4, +3.5 ps | lane_route_3 sign-off, 43e917f | met |
-| lane static IR drop | 1% | 0.78% (5.5 mV) | lane_route_3 sign-off, 43e917f | met |
-| lane DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass | lane_route_3 sign-off, 43e917f | met |
-| lane utilization | 58% | 61.3% routed (57.2% at global placement) | lane_route_3 sign-off | over plan |
-| lane forwarded clock skew, insertion (SS) | 80 ps, 350 ps | 20.0 ps, 198.5 ps | clock_tree.tcl on lane_route_3 | met |
-| lane core_clk skew, insertion (SS) | 100 ps, 600 ps | 25.5 ps, 257.0 ps | clock_tree.tcl on lane_route_3 | met |
-| hold buffers, share of cell area | 8% per level | lane 0.73%, top 1.13% | hold_buffer_share.tcl on lane_route_3, top_route_1 | met |
-| SLVT share of cells | 28% | lane 0.57%, top 16.27% | slvt_share.tcl on lane_route_3, top_route_1 | met |
-| idle over full-load power | 20% | lane 17.1% (4.13 of 24.2 mW, TT), top 38.0% (46.5 of 122.5 mW, TT) | power_ratio.tcl on lane_route_3, top_route_1 | lane met, top missed |
-| scan chains flush | every chain | lane 4 chains, top 20 chains, no wrong bit | scan_flush.py on lane_route_3, top_route_1 | met |
-| lane cells | plan 48,000 to 50,000, limit 1.5 x 48,000 | 49,058 logic cells | lane_route_3 sign-off | met |
-| lane die area | goal 11,600 um2 | 11,557 um2 | lane_route_3 sign-off | met |
-| top cells of its own | plan 72,000, limit 1.5 x 72,000 | 71,629 after synthesis (74,597 in top_route_1) | synthesis at 1467114 | met |
-| top placed setup slack at SS | -48 ps | +0.2 ps, ideal clocks | top_place_2, 678acb8 | met |
-| top whole sign-off | SIGNOFF PASS | FAIL: 9 checks pass; slack, size, electrical, clocks, macros, lvs, ir and rtl fail on their own; the rest failed only on pending rows written before the top was routed, since rewritten | top_route_1 sign-off, 87eee7c | open |
-| top setup slack, SS / TT / FF | 0 | -23.1, +164.4, +216.0 ps | top_route_1 sign-off, 87eee7c | missed |
-| top hold slack, func / scan, worst corner | 0 | -0.9 ps, -1.4 ps (FF) | top_route_1 sign-off, 87eee7c | missed |
-| top static IR drop | 2% | 2.67% VDD, 2.57% VSS | top_route_1 sign-off, 87eee7c | missed |
-| top DRC, routing | no error beyond a stock block's | 0 DRC violations, 0 router violations | top_route_1 sign-off, 87eee7c | met |
-| top LVS | pass | one short into u_lane1, against a lane LEF newer than the routing | top_route_1 sign-off, 87eee7c | missed |
-| core_clk flat, from the top pin (SS) | skew 100 ps, insertion 600 ps | skew 190.2 ps (116.8 ps at FF), insertion 521.6 ps | clock_tree.tcl on lane_route_3 and top_route_1 | skew missed |
-| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | -23.1 ps at FF (-28.2 ps at SS, regfile 2) | clock_tree.tcl on top_route_1 | missed |
-| flat timing across the hierarchy | 0 | setup -133.0 ps (SS), hold -78.8 ps func and -226.2 ps scan | flat_timing.tcl on lane_route_3 and top_route_1 | missed |
-| top RTL comparison | proved or 64 random runs | 1,107 registers differ (top_route_1); pass on the placed netlist of 1467114 | signoff --only rtl, top_route_3 global placement | routed top open |
+| bench, 12 runs | BENCH PASS | 12 of 12 pass at both levels | top_route_5 sign-off | met |
+| valid symbols per lane per 1000 clocks | 11,990 to 12,010 | 12,000 | top_route_5 sign-off | met |
+| mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | signoff mutants on a7e9ea6 | met |
+| mutants, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane_route_4 sign-off | met |
+| coverage, top, lines and branches | 90% | 96.4%, 95.3% | signoff coverage on a7e9ea6 | met |
+| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` PASS, 28 checks | lane_route_4 | met |
+| lane setup slack, SS / TT / FF | 0 | +25.3, +157.2, +213.8 ps | lane_route_4 sign-off | met |
+| lane hold slack, func / scan, worst corner | 0 | +10.4 ps, +3.5 ps (FF) | lane_route_4 sign-off | met |
+| lane static IR drop | 1% | 0.78% VDD, 0.73% VSS | lane_route_4 sign-off | met |
+| lane DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass | lane_route_4 sign-off | met |
+| lane die area | goal 11,600 um2 | 11,557 um2 | lane_route_4 sign-off | met |
+| lane forwarded clock skew, insertion (SS) | 80 ps, 350 ps | 20.0 ps, 198.5 ps | clock_tree.tcl on lane_route_4 | met |
+| lane core_clk skew, insertion (SS) | 100 ps, 600 ps | 25.5 ps, 257.0 ps | clock_tree.tcl on lane_route_4 | met |
+| lane idle over full-load power | 20% | 17.1% | power_ratio.tcl on lane_route_4 | met |
+| lane scan chains flush | every chain | 4 chains, no wrong bit | scan_flush.py on lane_route_4 | met |
+| top cells of its own | plan 72,000, limit 1.5 x 72,000 | 72,094 after synthesis | top_route_5 sign-off | met |
+| top whole sign-off | SIGNOFF PASS | FAIL: 22 checks pass; slack, clocks and electrical open; macros, ir, lvs and rtl failed only on their pending rows, since removed | top_route_5 sign-off | open |
+| top setup slack, SS / TT / FF | 0 | +6.2, +144.5, +218.2 ps | top_route_5 sign-off | met |
+| top hold slack, func and scan, SS / TT / FF | 0 | +5.7, +2.8, -1.5 ps (one SI pin) | top_route_5 sign-off | missed at FF |
+| top static IR drop | 2% | 1.47% VDD, 1.11% VSS | top_route_5 sign-off | met |
+| top DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass (lanes traced to their pins) | top_route_5 sign-off | met |
+| top RTL comparison | proved or 64 random runs | outputs and 6,151 of 7,287 registers proved, 0 differences in 64 random runs | top_route_5 sign-off | met |
+| lane views in the top | the routed lane's LEF and Liberty | 0 differences | top_route_5 sign-off (macros) | met |
+| top core_clk port skew | 48 ps | 23.9 ps (SS) | top_route_5 sign-off | met |
+| top clock slew at TT | 60 ps | 129.1 ps on 22 of 7,101 pins (correlator sign history) | top_route_5 sign-off | missed |
+| top transition at SS | 320 ps | 328.0 ps and 321.6 ps on 2 pins | top_route_5 sign-off | missed |
+| hold buffers, share of cell area | 8% per level | lane 0.73%, top 0.81% | hold_buffer_share.tcl on lane_route_4 and top_route_5 | met |
+| SLVT share of cells | 28% | lane 0.57%, top 11.40% | slvt_share.tcl on lane_route_4 and top_route_5 | met |
+| core_clk flat, from the top pin | skew 100 ps, insertion 600 ps | skew 150.4 ps (SS), 119.4 ps (TT); insertion 542.3 ps (SS) | clock_tree.tcl on lane_route_4 and top_route_5 | skew missed |
+| forwarded clocks flat, from the top pin (SS) | skew 80 ps, insertion 350 ps | 20.0 ps, 199.2 ps | clock_tree.tcl on lane_route_4 and top_route_5 | met |
+| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | -18.0 ps at SS, -10.7 ps at TT | clock_tree.tcl on top_route_5 | missed |
+| flat timing across the hierarchy, top scan flush, top idle power | see the pending list | not yet run on this build when this commit was made; last figures from top_route_1 in `signoff/pending` | flat_timing.tcl, scan_flush.py, power_ratio.tcl | open |
 
-The lane figures were taken on the tree of commit 43e917f (lane sign-off recorded in `runs/signoff.csv` at e58460b), the top's on the tree of 87eee7c, and the top's power and scan flush on the same databases after commit 38a7c17 (`runs/top_route_1.rst`). Run records: `runs/top_place_2.rst`, `runs/lane_route_3.rst`, `runs/top_route_1.rst`, `runs/top_route_2.rst`, `runs/top_route_3.rst`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
+Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst`; earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
 
 ## What is closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`, R1 to R17 and S1 to S6, each with its test), the bit-exact reference model (`model/`), the whole RTL at full size (`rtl/`, frozen at 678acb8 as `doc/plan.rst` states), the self-checking testbench with 12 runs (`tb/`), the four-state reset run, constraints for both modes at both levels (`constraints/`), the flow from synthesis to GDS at both levels (`flow/`), the lane's sign-off (SIGNOFF PASS), the placed top's setup bar, coverage in CI, and the `make signoff` and `make handoff` targets.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`; the correlator now waits for signal energy, merged at a7e9ea6, with the bench, mutants and coverage passing), the self-checking testbench (`tb/`), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), the lane's sign-off (SIGNOFF PASS, also with `--release`), and on the routed top: setup at every corner, IR drop, LVS, the lane views, the RTL comparison, DRC and routing, and the converter-data port buffers. The ECO stage applied a change on the top (23 cells, 687 nets rerouted) but its route ended with violations, so the round is now dropped by the script.
 
-Open, each in `signoff/pending` with its figure from run top_route_1: the top's setup (-23.1 ps) and hold (-1.4 ps); port buffers on the converter data and 15 slow pins; clock port skew and slew, and the SRAMs' early clock (R14); the lane LEF and the short it brings; the top's IR drop; the RTL comparison; flat timing across the hierarchy; and the top's idle power, 38.0% of full load against 20%, since the correlator searches on converter noise whenever a search window is open (20.3 mW), which only a change of the correlator can meet.
+Open, each in `signoff/pending` with its figure: the top's hold, -1.5 ps at FF on the SI pin of one gated ONU-table flop (`amethyst_str:slack`; the flow's scan-mode timing cannot see it, since OpenSTA passes no edge through a clock gate held open by SE, and the ECO round that buffered it was dropped for its route's violations); clock slew at TT on 22 correlator sign-history clock pins (`amethyst_str:clocks`); two pins over the 320 ps transition at SS (`amethyst_str:electrical`); and the target rows `flat_timing`, `clock_tree_core_flat` and `power_ratio_top` with the figures in the table above. The gated clock roots that fail spacing after an ECO next to them are a weakness of the flow whose cause is not found; scan capture cycles across the converter-to-core domains are not timed by any mode.
 
-Changed in the flow since run top_route_1, not yet in a routed top: top arrays are mapped to registers before synthesis, so that the RTL comparison pairs the right bits (it passes on the placed netlist); the converter data are buffered in three rows under the lanes; the SRAMs get M5 straps at 1.08 um; lanes and SRAMs are clocked from BUFx12 repeater chains of their own at the `core_clk` pin and padded to their targets (SRAMs within 8 ps of 130 ps before their input registers at SS after the tree), and gate groups are padded to the registers' mean; core scan chains start and end on free-tree flops; the ECO retries its detailed route after DRT-1231; and the strip is 54 um with soft blockages in the side channels, since at 47 um the tracker spilled down those channels and missed setup by 287 ps at global route (run top_route_2).
-
-Run top_route_3 stopped in detailed placement, where `repair_design` buffered almost every net. The cause was its global placement, which had diverged (GPL-1010 after 5,000 iterations, overflow 0.36, 7,700 cells on top of the macros); with the port rows under the lanes soft-blocked like the side channels, the next run's repair inserted 699 buffers on 54 nets (`runs/top_route_3.rst`).
+Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels; `doc/integration.rst` holds the integration notes; `make clock-table` and `make hold-report` write the clock table and hold-closure pages from the routed databases (`doc/clock_table.rst` and `doc/hold_closure.rst` as committed were generated from runs lane_route_3 and top_route_1 and are not yet regenerated from this build). Release 1.0 is not made: the top is not signed off.
 
 ## Building and testing
 
@@ -68,7 +66,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 - `signoff run --early` on the placed lane and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl`, which holds the placed lane and the flow's settings to the floorplan and scan targets.
 
-A clean clone took 11 minutes 45 seconds at commit e735a59 (14 minutes 12 seconds at 1f17890 while a top run shared the machine). `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
+A clean clone took 14 minutes 56 seconds at commit 90354fd while a top run shared the machine (11 minutes 45 seconds alone at e735a59). `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
 
 Tools the project needs, all on the `chip` machine: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, and Python 3.11 with numpy for the model.
 
