@@ -135,3 +135,14 @@ after the pending list was brought to these figures.
 
 The picture of the routed top by unit is ``doc/img/amethyst_str_routed.png``, and its global-route
 congestion ``doc/img/amethyst_str_congestion.png`` (mean usage and peak in its caption).
+
+Target scripts
+--------------
+
+``make -k targets-top`` with the final databases taken as they are (``-o``, since the ECO
+script changed after its round ran here): hold buffers 0.81% of the cell area, SLVT 11.40%;
+core_clk skew from the top pin 150.4 ps at SS, 119.4 at TT and 103.3 at FF (run top_route_1:
+190.2 at SS), insertion 542.3 ps at SS; forwarded clocks 20.0 ps and 199.2 ps; the SRAMs 7.4 ps
+behind their earliest input register at FF (R14 asks 60 ps ahead). Flat timing: setup -30.9 ps
+at SS (``u_desc_queue/entry[2][0]`` from ``desc_valid``), hold -1.5 ps (func) and -2.7 ps (scan)
+at FF. The scan flush and the power ratio had not run when these figures were recorded.

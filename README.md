@@ -42,10 +42,11 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | top transition at SS | 320 ps | 328.0 ps and 321.6 ps on 2 pins | top_route_5 sign-off | missed |
 | hold buffers, share of cell area | 8% per level | lane 0.73%, top 0.81% | hold_buffer_share.tcl on lane_route_4 and top_route_5 | met |
 | SLVT share of cells | 28% | lane 0.57%, top 11.40% | slvt_share.tcl on lane_route_4 and top_route_5 | met |
-| core_clk flat, from the top pin | skew 100 ps, insertion 600 ps | skew 150.4 ps (SS), 119.4 ps (TT); insertion 542.3 ps (SS) | clock_tree.tcl on lane_route_4 and top_route_5 | skew missed |
+| core_clk flat, from the top pin | skew 100 ps, insertion 600 ps | skew 150.4 ps (SS), 119.4 ps (TT), 103.3 ps (FF); insertion 542.3 ps (SS) | clock_tree.tcl on lane_route_4 and top_route_5 | skew missed |
 | forwarded clocks flat, from the top pin (SS) | skew 80 ps, insertion 350 ps | 20.0 ps, 199.2 ps | clock_tree.tcl on lane_route_4 and top_route_5 | met |
-| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | -18.0 ps at SS, -10.7 ps at TT | clock_tree.tcl on top_route_5 | missed |
-| flat timing across the hierarchy, top scan flush, top idle power | see the pending list | not yet run on this build when this commit was made; last figures from top_route_1 in `signoff/pending` | flat_timing.tcl, scan_flush.py, power_ratio.tcl | open |
+| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | -7.4 ps at FF (-18.0 at SS, -10.7 at TT) | clock_tree.tcl on top_route_5 | missed |
+| flat timing across the hierarchy, SS / TT / FF | 0 | func setup -30.9 ps at SS (u_desc_queue/entry from desc_valid), hold +5.7 / +2.8 / -1.5 ps; scan hold +1.3 / +2.8 / -2.7 ps (run top_route_1: -133.0, -78.8 and -226.2 ps) | flat_timing.tcl on lane_route_4 and top_route_5 | missed |
+| top scan flush, top idle over full-load power | every chain; 20% | not run on this build by the time of this commit (the target make was still on them); last figures, run top_route_1: 20 chains with no wrong bit, 38.0% before the held correlator | scan_flush.py, power_ratio.tcl | not run |
 
 Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst`; earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
 
@@ -53,7 +54,7 @@ Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst`; earlier runs in `r
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`; the correlator now waits for signal energy, merged at a7e9ea6, with the bench, mutants and coverage passing), the self-checking testbench (`tb/`), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), the lane's sign-off (SIGNOFF PASS, also with `--release`), and on the routed top: setup at every corner, IR drop, LVS, the lane views, the RTL comparison, DRC and routing, and the converter-data port buffers. The ECO stage applied a change on the top (23 cells, 687 nets rerouted) but its route ended with violations, so the round is now dropped by the script.
 
-Open, each in `signoff/pending` with its figure: the top's hold, -1.5 ps at FF on the SI pin of one gated ONU-table flop (`amethyst_str:slack`; the flow's scan-mode timing cannot see it, since OpenSTA passes no edge through a clock gate held open by SE, and the ECO round that buffered it was dropped for its route's violations); clock slew at TT on 22 correlator sign-history clock pins (`amethyst_str:clocks`); two pins over the 320 ps transition at SS (`amethyst_str:electrical`); and the target rows `flat_timing`, `clock_tree_core_flat` and `power_ratio_top` with the figures in the table above. The gated clock roots that fail spacing after an ECO next to them are a weakness of the flow whose cause is not found; scan capture cycles across the converter-to-core domains are not timed by any mode.
+Open, each in `signoff/pending` with its figure: the top's hold, -1.5 ps at FF on the SI pin of one gated ONU-table flop (`amethyst_str:slack`; the flow's scan-mode timing cannot see it, since OpenSTA passes no edge through a clock gate held open by SE, and the ECO round that buffered it was dropped for its route's violations); clock slew at TT on 22 correlator sign-history clock pins (`amethyst_str:clocks`); two pins over the 320 ps transition at SS (`amethyst_str:electrical`); and the target rows `flat_timing`, `clock_tree_core_flat` and `power_ratio_top` with the figures in the table above (the power row still carries run top_route_1's figure, since the power target had not run on this build). The gated clock roots that fail spacing after an ECO next to them are a weakness of the flow whose cause is not found; scan capture cycles across the converter-to-core domains are not timed by any mode.
 
 Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels; `doc/integration.rst` holds the integration notes; `make clock-table` and `make hold-report` write the clock table and hold-closure pages from the routed databases (`doc/clock_table.rst` and `doc/hold_closure.rst` as committed were generated from runs lane_route_3 and top_route_1 and are not yet regenerated from this build). Release 1.0 is not made: the top is not signed off.
 
@@ -66,7 +67,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 - `signoff run --early` on the placed lane and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl`, which holds the placed lane and the flow's settings to the floorplan and scan targets.
 
-A clean clone took 14 minutes 56 seconds at commit 90354fd while a top run shared the machine (11 minutes 45 seconds alone at e735a59). `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
+A clean clone passed in 15 minutes 25 seconds at commit 130be2f while sign-off runs shared the machine (11 minutes 45 seconds alone at e735a59). `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
 
 Tools the project needs, all on the `chip` machine: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, and Python 3.11 with numpy for the model.
 
