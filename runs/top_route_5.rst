@@ -146,3 +146,11 @@ core_clk skew from the top pin 150.4 ps at SS, 119.4 at TT and 103.3 at FF (run 
 behind their earliest input register at FF (R14 asks 60 ps ahead). Flat timing: setup -30.9 ps
 at SS (``u_desc_queue/entry[2][0]`` from ``desc_valid``), hold -1.5 ps (func) and -2.7 ps (scan)
 at FF. The scan flush and the power ratio had not run when these figures were recorded.
+
+Release run
+-----------
+
+``signoff run signoff/amethyst_str.toml --release`` on the same database, with the pending list
+as committed at 130be2f: SIGNOFF FAIL, 27 checks pass (record among them), and slack, clocks and
+electrical fail, as the release bars fail an open item. The lane's release run on lane_route_4
+gave SIGNOFF PASS with 28 checks.

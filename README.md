@@ -30,7 +30,7 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | lane idle over full-load power | 20% | 17.1% | power_ratio.tcl on lane_route_4 | met |
 | lane scan chains flush | every chain | 4 chains, no wrong bit | scan_flush.py on lane_route_4 | met |
 | top cells of its own | plan 72,000, limit 1.5 x 72,000 | 72,094 after synthesis | top_route_5 sign-off | met |
-| top whole sign-off | SIGNOFF PASS | FAIL: 22 checks pass; slack, clocks and electrical open; macros, ir, lvs and rtl failed only on their pending rows, since removed | top_route_5 sign-off | open |
+| top whole sign-off | SIGNOFF PASS | FAIL: 22 checks pass; slack, clocks and electrical open; macros, ir, lvs and rtl failed only on their pending rows, since removed. With `--release` after that: SIGNOFF FAIL, 27 pass, slack, clocks and electrical fail | top_route_5 sign-off and release run | open |
 | top setup slack, SS / TT / FF | 0 | +6.2, +144.5, +218.2 ps | top_route_5 sign-off | met |
 | top hold slack, func and scan, SS / TT / FF | 0 | +5.7, +2.8, -1.5 ps (one SI pin) | top_route_5 sign-off | missed at FF |
 | top static IR drop | 2% | 1.47% VDD, 1.11% VSS | top_route_5 sign-off | met |
@@ -56,7 +56,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 
 Open, each in `signoff/pending` with its figure: the top's hold, -1.5 ps at FF on the SI pin of one gated ONU-table flop (`amethyst_str:slack`; the flow's scan-mode timing cannot see it, since OpenSTA passes no edge through a clock gate held open by SE, and the ECO round that buffered it was dropped for its route's violations); clock slew at TT on 22 correlator sign-history clock pins (`amethyst_str:clocks`); two pins over the 320 ps transition at SS (`amethyst_str:electrical`); and the target rows `flat_timing`, `clock_tree_core_flat` and `power_ratio_top` with the figures in the table above (the power row still carries run top_route_1's figure, since the power target had not run on this build). The gated clock roots that fail spacing after an ECO next to them are a weakness of the flow whose cause is not found; scan capture cycles across the converter-to-core domains are not timed by any mode.
 
-Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels; `doc/integration.rst` holds the integration notes; `make clock-table` and `make hold-report` write the clock table and hold-closure pages from the routed databases (`doc/clock_table.rst` and `doc/hold_closure.rst` as committed were generated from runs lane_route_3 and top_route_1 and are not yet regenerated from this build). Release 1.0 is not made: the top is not signed off.
+Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels; `doc/integration.rst` holds the integration notes; `make clock-table` and `make hold-report` write the clock table and hold-closure pages from the routed databases (`doc/clock_table.rst` and `doc/hold_closure.rst` as committed were generated from runs lane_route_3 and top_route_1 and are not yet regenerated from this build). Release 1.0 is not made: the top is not signed off (`signoff run --release` on top_route_5: SIGNOFF FAIL, 27 checks pass, slack, clocks and electrical fail; on lane_route_4: SIGNOFF PASS).
 
 ## Building and testing
 
