@@ -32,12 +32,15 @@ $(1)/6_2_route.odb: $(call stamp,$(1)/6_1_groute.odb $(3) flow/route.tcl flow/co
 	$$(call backend_stage,$(1),$(2),flow/route.tcl,6_2_route.log,STEP=detail)
 
 # Functional round first, then hold of the shift paths on its result. Each round extracts in a
-# session of its own, since extraction drops the router's patches from the database.
+# session of its own, since extraction drops the router's patches from the database. Where the
+# fourth argument is 1 (the top), a clock round comes first (see flow/eco.tcl).
 $(1)/6_3_eco.odb: $(call stamp,$(1)/6_2_route.odb $(3) flow/eco.tcl flow/corners.tcl constraints/$(2).func.sdc constraints/$(2).scan.sdc)
-	$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_func_extract.log,MODE=func STEP=extract)
-	$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_func.log,MODE=func STEP=repair)
-	$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_scan_extract.log,MODE=scan STEP=extract)
-	$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_scan.log,MODE=scan STEP=repair)
+	$(if $(4),$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_clock_extract.log,ECO_CLOCK=1 MODE=clock STEP=extract))
+	$(if $(4),$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_clock.log,ECO_CLOCK=1 MODE=clock STEP=repair))
+	$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_func_extract.log,ECO_CLOCK=$(4) MODE=func STEP=extract)
+	$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_func.log,ECO_CLOCK=$(4) MODE=func STEP=repair)
+	$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_scan_extract.log,ECO_CLOCK=$(4) MODE=scan STEP=extract)
+	$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_scan.log,ECO_CLOCK=$(4) MODE=scan STEP=repair)
 
 $(1)/6_4_vt.odb: $(call stamp,$(1)/6_3_eco.odb $(3) flow/vt_recover.tcl flow/corners.tcl constraints/$(2).func.sdc constraints/$(2).scan.sdc)
 	$$(call backend_stage,$(1),$(2),flow/vt_recover.tcl,6_4_vt.log)
@@ -47,7 +50,7 @@ $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v $(1)/6_final.gds &: $(call stam
 endef
 
 $(eval $(call backend_rules,$(LANE),str_lane))
-$(eval $(call backend_rules,$(TOP),amethyst_str,$(LANE_VIEWS)))
+$(eval $(call backend_rules,$(TOP),amethyst_str,$(LANE_VIEWS),1))
 
 # The top's GDS holds the lane's.
 $(TOP)/6_final.gds: $(call stamp,$(LANE)/6_final.gds)

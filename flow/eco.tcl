@@ -2,6 +2,9 @@
 # MODE=func repairs setup and hold from 6_2_route.odb, MODE=scan then hold of the shift paths
 # on its result. Extraction drops the router's patches from the database, so STEP=extract only
 # writes the parasitics, and STEP=repair reads them beside the database as routed.
+# With ECO_CLOCK=1 (the top), a round MODE=clock comes first: it splits clock leaf nets whose
+# sinks see more than 60 ps of slew at SS and repairs signal slew, so that the functional round
+# then repairs timing on the parasitics of the new leaves as routed.
 set design $::env(DESIGN)
 set mode $::env(MODE)
 set step $::env(STEP)
@@ -9,14 +12,18 @@ set build build/flow_$design
 set platform /opt/orfs/flow/platforms/asap7
 suppress_message STA 1212
 suppress_message STA 1111
-set start [expr {$mode eq "func" ? "$build/6_2_route.odb" : "$build/6_3_eco.odb"}]
+set clock_round [expr {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK) eq "1"}]
+set start [dict get [list clock $build/6_2_route.odb \
+                          func [expr {$clock_round ? "$build/6_3_clock.odb" : "$build/6_2_route.odb"}] \
+                          scan $build/6_3_eco.odb] $mode]
+set result [expr {$mode eq "clock" ? "$build/6_3_clock.odb" : "$build/6_3_eco.odb"}]
 read_db $start
 set block [ord::get_db_block]
 
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
+read_sdc constraints/$design.[expr {$mode eq "scan" ? "scan" : "func"}].sdc
 
 source $platform/setRC.tcl
 set top_layer [expr {$design eq "str_lane" ? "M6" : "M7"}]
@@ -48,12 +55,36 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Clock leaves: every register and gate clock pin whose slew at SS exceeds 60 ps. The
+# requirements' limit is 60 ps at TT, and on the routed top a clock pin's slew at TT was at
+# most 0.97 of its slew at SS (run top_route_5), so 60 ps at SS keeps TT under it.
+set split_nets {}
+if {$mode eq "clock"} {
+  set clock_slew_limit 60.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {![dict exists $split_nets [$net getName]] || [dict get $split_nets [$net getName]] < $slew} {
+      dict set split_nets [$net getName] $slew
+    }
+  }
+  dict for {name slew} $split_nets {
+    puts [format "eco: clock leaf %s, %.1f ps at SS" $name $slew]
+  }
+  set slew_misses [sta::max_slew_violation_count]
+  puts "eco: $slew_misses pins over their slew limit"
+}
+
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {($mode eq "scan" || $setup_slack >= 0) && $hold_slack >= 0} {
+if {$mode eq "clock" ? ([dict size $split_nets] == 0 && $slew_misses == 0)
+                      : (($mode eq "scan" || $setup_slack >= 0) && $hold_slack >= 0)} {
   puts "eco: nothing to repair in $mode"
-  if {$mode eq "func"} {
-    file copy -force $start $build/6_3_eco.odb
+  if {$mode ne "scan"} {
+    file copy -force $start $result
   }
   exit
 }
@@ -66,6 +97,117 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
+# A leaf net over the limit is cut in two along the longer side of its sinks' box, again and
+# again, until each part spans at most 30 um (the tree's own leaves do) or holds two sinks. The
+# part whose centre lies nearest the leaf buffer keeps it where it stands; each other part gets
+# a copy of the buffer at its centre, driven from the same net. Leaf, new and driving nets are
+# routed again.
+set clock_nets {}
+proc eco_sink_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc eco_split_sinks {sinks span} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [eco_sink_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $sinks] <= 2} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [eco_sink_centre $iterm] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [eco_split_sinks [lrange $sorted $half end] $span]]
+}
+if {$mode eq "clock"} {
+  set span [expr {30 * [$block getDbUnitsPerMicron]}]
+  set copies 0
+  dict for {name slew} $split_nets {
+    set net [$block findNet $name]
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      puts "eco: clock leaf $name is not driven by a buffer and is left as it is"
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set groups [eco_split_sinks $sinks $span]
+    if {[llength $groups] == 1} {
+      puts "eco: clock leaf $name spans less than 30 um and is left as it is"
+      continue
+    }
+    dict set clock_nets [$input getName] $input
+    dict set clock_nets $name $net
+    set centres {}
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach iterm $group {
+        lassign [eco_sink_centre $iterm] x y
+        incr sx $x
+        incr sy $y
+      }
+      lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+    set box [$buffer getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    set kept 0
+    set nearest {}
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $centres $i] cx cy
+      set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set kept $i
+      }
+    }
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      if {$i == $kept} continue
+      lassign [lindex $centres $i] cx cy
+      incr copies
+      set cell [odb::dbInst_create $block [$buffer getMaster] eco_clock_split_$copies]
+      set leaf [odb::dbNet_create $block eco_clock_split_net_$copies]
+      $leaf setSigType CLOCK
+      [$cell findITerm A] connect $input
+      [$cell findITerm Y] connect $leaf
+      foreach iterm [lindex $groups $i] {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      dict set clock_nets [$leaf getName] $leaf
+      set master [$cell getMaster]
+      $cell setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+      $cell setPlacementStatus PLACED
+    }
+    puts "eco: clock leaf $name cut into [llength $groups] parts"
+  }
+  puts "eco: $copies leaf buffer copies"
+  # signal slew, capacitance and fanout
+  repair_design -slew_margin 5 -cap_margin 5
+}
 if {$mode eq "func"} {
   # Rebuffering stops with RSZ-0074 where a net's global route does not reach all its pins, as
   # on the routed top. Setup is then repaired by sizing and VT swaps alone.
@@ -74,7 +216,9 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin 5 -skip_buffer_removal -sequence "vt_swap,sizeup,swap"
   }
 }
-repair_timing -hold -hold_margin 10
+if {$mode ne "clock"} {
+  repair_timing -hold -hold_margin 10
+}
 
 # Cells that repair left alone are locked while the new and resized ones are legalized, so
 # that no other wire moves.
@@ -130,12 +274,28 @@ foreach inst $neighbours {
   }
 }
 puts "eco: [llength $changed] cells changed, [llength $neighbours] with their neighbours"
+set touched [dict merge $touched $clock_nets]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
+# The clock tree's nets carry a non-default rule (double spacing). Read back from the database,
+# their wires are checked under it at the cell pins too, which the router cannot mend: on the
+# top, every such net kept 403 spacing faults against the rails to the end of a round (run
+# top_route_5). With ECO_CLOCK=1 the rule is taken off the nets whose wires stay as routed; a
+# net routed again keeps it.
+if {$clock_round} {
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+  puts "eco: non-default rule taken off $released nets whose wires stay"
+}
 global_route -end_incremental -congestion_report_file $build/6_3_congestion_$mode.rpt
 # The router can stop with DRT-1231 where a changed cell takes a neighbour's only pin access,
 # as on the routed top, on a net that no edit touched. The wires of every net on the named
@@ -153,17 +313,59 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     # Such a round is dropped like one that stopped.
     if {![file exists $drc_report]} {
       puts "eco: detailed route wrote no violation report in try $attempt"
-    } else {
-      set report [open $drc_report]
-      set violations [regexp -all -line {^violation type:} [read $report]]
-      close $report
-      if {$violations == 0} {
-        set routed 1
-      } else {
-        puts "eco: detailed route ended with $violations violations in try $attempt"
+      break
+    }
+    set report [open $drc_report]
+    set text [read $report]
+    close $report
+    set violations [regexp -all -line {^violation type:} $text]
+    if {$violations == 0} {
+      set routed 1
+      break
+    }
+    puts "eco: detailed route ended with $violations violations in try $attempt"
+    # Where the router could not mend a fault in its own iterations (on the top, clock leaves
+    # routed again among cells whose wires stay), the wires of every net at the fault and of
+    # every cell within 1 um of it are destroyed, and the route runs again.
+    if {$attempt == 3 || $violations > 50} break
+    set halo [$block getDbUnitsPerMicron]
+    set units [$block getDbUnitsPerMicron]
+    set faulty {}
+    foreach {line srcs x0 y0 x1 y1} [regexp -all -inline -line \
+        {^\s*srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+      # The report escapes hierarchy and brackets as the database does: split, not list.
+      foreach src [split [string trim $srcs] " "] {
+        if {[string match net:* $src]} {
+          set net [$block findNet [string range $src 4 end]]
+          if {$net ne "NULL"} {
+            dict set faulty [$net getName] $net
+          }
+        }
+      }
+      set box [list [expr {round($x0 * $units) - $halo}] [expr {round($y0 * $units) - $halo}] \
+                    [expr {round($x1 * $units) + $halo}] [expr {round($y1 * $units) + $halo}]]
+      foreach inst [$block getInsts] {
+        set ibox [$inst getBBox]
+        if {[$ibox xMax] < [lindex $box 0] || [$ibox xMin] > [lindex $box 2] ||
+            [$ibox yMax] < [lindex $box 1] || [$ibox yMin] > [lindex $box 3]} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set faulty [$net getName] $net
+          }
+        }
       }
     }
-    break
+    set destroyed 0
+    dict for {name net} $faulty {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco: wires of $destroyed nets at the faults destroyed"
+    if {$destroyed == 0} break
+    continue
   }
   set log [open $route_log]
   set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $log]]
@@ -187,11 +389,11 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
 }
 if {!$routed} {
   puts "eco: the $mode round is not applied"
-  if {$mode eq "func"} {
-    file copy -force $start $build/6_3_eco.odb
+  if {$mode ne "scan"} {
+    file copy -force $start $result
   }
   exit
 }
 report_design_area
 
-write_db $build/6_3_eco.odb
+write_db $result
