@@ -207,6 +207,57 @@ if {$mode eq "clock"} {
   puts "eco: $copies leaf buffer copies"
   # signal slew, capacitance and fanout
   repair_design -slew_margin 5 -cap_margin 5
+  # repair_design sees no wire here (EST-0027: the extracted parasitics are not its estimate),
+  # and on the routed top it changed nothing while two nets into the lanes stayed over 320 ps
+  # at SS (run top_route_6). The driver of every pin that the extracted wires still put over its
+  # slew limit is sized up, to the smallest flavour-mate with at least three times its drive.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $slew_report] {
+    set sta_pin [sta::find_pin $pin]
+    set iterm [expr {$sta_pin eq "NULL" || $sta_pin eq "" ? "NULL" : [sta::sta_to_db_pin $sta_pin]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    set driver NULL
+    if {$net ne "NULL"} {
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+    }
+    if {$driver eq "NULL"} {
+      puts "eco: slew on $pin, no cell drives it, left as it is"
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*?)x(\d+)(?:p(\d+))?(f?)(_ASAP7_75t_\S+)$} $master -> base whole fraction fast suffix]} {
+      puts "eco: slew on $pin, driver $master not sized"
+      continue
+    }
+    set drive [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+    set choice ""
+    set choice_drive 0
+    set names {}
+    foreach cell [get_lib_cells */${base}x*$suffix] {
+      lappend names [get_name $cell]
+    }
+    foreach name [lsort -unique $names] {
+      if {![regexp {^(.*?)x(\d+)(?:p(\d+))?(f?)(_ASAP7_75t_\S+)$} $name -> cbase cwhole cfraction cfast csuffix]} continue
+      if {$cbase ne $base || $csuffix ne $suffix} continue
+      set cdrive [expr {$cwhole + ($cfraction eq "" ? 0 : "0.$cfraction")}]
+      if {$cdrive >= 3 * $drive && ($choice eq "" || $cdrive < $choice_drive)} {
+        set choice $name
+        set choice_drive $cdrive
+      }
+    }
+    if {$choice eq ""} {
+      puts "eco: slew on $pin, no larger flavour-mate of $master"
+      continue
+    }
+    replace_cell [$driver getName] $choice
+    puts "eco: slew on $pin, [$driver getName] $master to $choice"
+  }
 }
 if {$mode eq "func"} {
   # Rebuffering stops with RSZ-0074 where a net's global route does not reach all its pins, as

@@ -46,3 +46,6 @@ top_route_5,amethyst_str,route,,,,0,0,58825,90354fd,detailed route 37 min 53 s o
 top_route_5,amethyst_str,eco,-2.1,,-1.5,,,,32dcdad,functional round's route ended with 403 violations and was dropped (by hand, as the changed script does); scan nothing to repair
 top_route_5,amethyst_str,vt,11.8,,-1.5,,,,95b210a,18 cells one flavour faster for setup; 20787 cells swapped; SLVT 33.2% to 11.4%
 top_route_5,amethyst_str,signoff,6.2,0,-1.5,,0,9935,95b210a,SIGNOFF FAIL; 22 checks pass; slack (hold FF one SI pin), clocks (slew TT) and electrical (2 pins) open; macros, ir, lvs, rtl pass
+top_route_6,amethyst_str,eco,5.8,,10.0,,0,58837,3713876,on top_route_5's routed database; clock round: 11 leaves cut into 45 parts (34 buffer copies) and routed clean; functional round from setup -39.4 and hold -6.3: 55 cells sized and 34 hold buffers; clock-tree rules off the wires that stay; routed clean; scan nothing to repair
+top_route_6,amethyst_str,vt,5.2,,10.1,,,,3713876,26 cells one flavour faster for setup; 20264 cells swapped; SLVT 12.1%
+top_route_6,amethyst_str,signoff,5.2,0,7.2,,0,9947,3713876,SIGNOFF FAIL; 26 checks pass; slack and clocks pass on the design and fail only on their pending rows; electrical open (2 pins 328.1 and 324.3 ps at SS)
