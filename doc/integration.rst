@@ -13,7 +13,7 @@ Outline and pins
 ----------------
 
 The lanes stand in a south row, 0 to 3 from west to east, and the SRAMs and the top's own logic in
-a strip above them. In run top_route_5 the die is 386.64 x 197.91 um, with a 54.5 um strip, and
+a strip above them. In run top_route_7 (placed and routed as run top_route_5) the die is 386.64 x 197.91 um, with a 54.5 um strip, and
 the LEF of the routed run is the reference for the outline.
 
 Every signal pin is a 0.024 x 0.192 um shape just inside the die edge, on the routing tracks. The
@@ -233,13 +233,12 @@ Open items
 ----------
 
 The sign-off's pending list is the reference for what is open, with each item's figure from its
-run: the top's setup and hold (``amethyst_str:slack``), the converter-data port buffers and slow
-pins (``amethyst_str:electrical``), the clock port skew and slew and the SRAMs' early clock
-(``amethyst_str:clocks``, ``clock_tree_core_flat``), the lane LEF the top was routed with and its
-short (``amethyst_str:macros``, ``amethyst_str:lvs``), the top's static drop (``amethyst_str:ir``),
-the RTL comparison of the routed top (``amethyst_str:rtl``), flat timing across the hierarchy
-(``flat_timing``) and the idle power (``power_ratio_top``). Until the list is empty the block is
-not signed off, and these notes describe it as last routed.
+run. It holds no sign-off check of either level now: run top_route_7 signs the top off and run
+lane_route_4 the lane. Three project targets stand on it: flat timing across the hierarchy
+(``flat_timing``: setup at SS on the descriptor inputs, whose budget counts from a mean clock
+arrival that moves when the lanes' registers are timed flat), the core clock's skew from the
+top pin and the SRAMs' early clock (``clock_tree_core_flat``, design review R14), and the idle
+power (``power_ratio_top``). The block is handed over with these three open.
 
 What the views do not model
 ---------------------------

@@ -93,3 +93,16 @@ over their slew limit (``report_check_types -max_slew -violators``) and sizes ea
 driver up to the smallest cell of the same kind and flavour with at least three times its drive:
 ``u_ring_node/_244_`` INVx1 to INVx3 and ``place7782`` BUFx2 to BUFx6f (R and L flavours kept).
 Both drive a wire into a lane pin.
+
+The clock round then cut the same 11 leaves into 45 parts (34 copies), 36 cells changed, 1,360
+nets routed again, clean after four iterations (2,441, 87, 45, 0 faults; 18 minutes 16 seconds).
+The functional round started at setup -39.0 ps and hold -6.2 ps, sized 89 cells (16 up, 73 VT)
+to +6.4 ps estimated and inserted 35 hold buffers (+10.2 ps); 131 cells changed, 2,537 nets
+routed again, clean after six iterations (17 minutes 47 seconds). The scan round found nothing
+to repair (hold +6.5 ps). VT recovery started at +4.52 ps, took 10 cells one flavour faster
+(+6.83 ps), swapped 20,256 cells and ended at setup +6.50 ps and hold +10.09 ps at FF; SLVT
+12.2%.
+
+A first start of this run was killed by the kernel for memory 10 minutes in, in the clock
+round's detailed route (21 GB), while the sign-off and the target scripts of run top_route_6
+ran beside it; it was started again alone, from the stage's start.

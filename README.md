@@ -4,9 +4,9 @@ Amethyst-STR is the burst-mode symbol timing recovery of one upstream port of a 
 
 ![Routed top](doc/img/amethyst_str_routed.png)
 
-The routed top of run top_route_5, cells coloured by unit: four lanes in the south row, the nine regfiles and the ONU table in the north strip with the tracker (east), correlator (west), delay line, burst control and descriptor queue around them, and the converter-data port buffers in the rows under the lanes. Global-route congestion of the top: `doc/img/amethyst_str_congestion.png`; the routed lane by unit and its congestion: `doc/img/str_lane_routed.png` and `doc/img/str_lane_congestion.png` (run lane_route_4). All four are made by `make pictures` from the build's databases.
+The routed top of run top_route_7, cells coloured by unit: four lanes in the south row, the nine regfiles and the ONU table in the north strip with the tracker (east), correlator (west), delay line, burst control and descriptor queue around them, and the converter-data port buffers in the rows under the lanes. Global-route congestion of the top: `doc/img/amethyst_str_congestion.png` (run top_route_5's global route, which runs 6 and 7 share); the routed lane by unit and its congestion: `doc/img/str_lane_routed.png` and `doc/img/str_lane_congestion.png` (run lane_route_4). All four are made by `make pictures` from the build's databases.
 
-**Status: the lane is signed off, the top is not.** Both levels were rebuilt from an empty build folder in runs lane_route_4 and top_route_5 (`runs/lane_route_4.rst`, `runs/top_route_5.rst`) on the trees of commits 90354fd to 95b210a, whose flow differs only in stages that are content-stamped, so the build is that of commit 95b210a (one exception, stated in the run record: the top's functional ECO round was replaced by the routed database by hand once its route had ended with violations, which is what the changed ECO script does). `str_lane` gives SIGNOFF PASS, also under `--release`. `amethyst_str` gives SIGNOFF FAIL with 3 open checks, all in `signoff/pending`: hold -1.5 ps at FF on one shift endpoint, clock slew on 22 of 7,101 clock pins, and 2 pins 2 to 8 ps over the transition limit. Setup, IR, LVS, the lane views, the RTL comparison and DRC now pass on the routed top.
+**Status: both levels give SIGNOFF PASS.** `str_lane` is run lane_route_4 and `amethyst_str` is run top_route_7 (`runs/lane_route_4.rst`, `runs/top_route_6.rst`): the top's routed database of run top_route_5, built from an empty build folder, with the ECO stage of commit cef33c7 run on it by `make final-top` (a clock round that cuts long clock leaves and sizes two slow drivers, then the functional and scan rounds), VT recovery and the final stage. The build folder's stages are those of commit cef33c7 (the lane's ECO stage, made again with that script, came out byte for byte the same). Three project targets stay open in `signoff/pending`: flat setup timing across the hierarchy at SS, the core clock's flat skew with the SRAMs' clock lead (R14), and the idle power ratio.
 
 ## Targets and measured results
 
@@ -52,11 +52,11 @@ Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst`; earlier runs in `r
 
 ## What is closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`; the correlator now waits for signal energy, merged at a7e9ea6, with the bench, mutants and coverage passing), the self-checking testbench (`tb/`), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), the lane's sign-off (SIGNOFF PASS, also with `--release`), and on the routed top: setup at every corner, IR drop, LVS, the lane views, the RTL comparison, DRC and routing, and the converter-data port buffers. The ECO stage applied a change on the top (23 cells, 687 nets rerouted) but its route ended with violations, so the round is now dropped by the script.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`; the correlator waits for signal energy, merged at a7e9ea6, with the bench, mutants and coverage passing), the self-checking testbench (`tb/`), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), and the whole sign-off of both levels: SIGNOFF PASS for `str_lane` (run lane_route_4, also with `--release`) and for `amethyst_str` (run top_route_7). The ECO stage now closes the top's last misses on the routed database: a clock round cuts clock leaves whose sinks see more than 60 ps at SS and sizes the drivers of pins over their transition limit, the functional round repairs setup and hold on the new leaves' parasitics, and the clock tree's non-default rule is taken off the wires that stay, which had left 403 faults in run top_route_5's dropped round (`runs/top_route_6.rst`). Hold is met at every corner in both modes at each level and flat, with hold buffers at 0.73% (lane) and 0.86% (top) of the cell area.
 
-Open, each in `signoff/pending` with its figure: the top's hold, -1.5 ps at FF on the SI pin of one gated ONU-table flop (`amethyst_str:slack`; the flow's scan-mode timing cannot see it, since OpenSTA passes no edge through a clock gate held open by SE, and the ECO round that buffered it was dropped for its route's violations); clock slew at TT on 22 correlator sign-history clock pins (`amethyst_str:clocks`); two pins over the 320 ps transition at SS (`amethyst_str:electrical`); and the target rows `flat_timing`, `clock_tree_core_flat` and `power_ratio_top` with the figures in the table above (the power row still carries run top_route_1's figure, since the power target had not run on this build). The gated clock roots that fail spacing after an ECO next to them are a weakness of the flow whose cause is not found; scan capture cycles across the converter-to-core domains are not timed by any mode.
+Open, each in `signoff/pending` with its figure and cause: flat setup timing across the hierarchy (`flat_timing`: -25.2 ps at SS on the descriptor input path, which has +8.7 ps in the top's sign-off; the input budget's reference register moves when the lanes are timed flat); the core clock's skew from the top pin at SS and the SRAMs' clock lead at FF (`clock_tree_core_flat`: 130.9 ps against 100 ps, and -7.4 ps against +60 ps for design review R14); and the idle power (`power_ratio_top`: 24.3% against 20%, of which the four lane FIFOs take 12.6 mW; no RTL change has been made for it). Scan capture cycles across the converter-to-core domains are not timed by any mode; the lane's flat scan hold at FF (+3.5 ps) is near its margin.
 
-Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels; `doc/integration.rst` holds the integration notes; `make clock-table` and `make hold-report` write the clock table and hold-closure pages from the routed databases (`doc/clock_table.rst` and `doc/hold_closure.rst` as committed were generated from runs lane_route_3 and top_route_1 and are not yet regenerated from this build). Release 1.0 is not made: the top is not signed off (`signoff run --release` on top_route_5: SIGNOFF FAIL, 27 checks pass, slack, clocks and electrical fail; on lane_route_4: SIGNOFF PASS).
+Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5; `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` and `doc/hold_closure.rst` are generated by `make clock-table` and `make hold-report` from runs lane_route_4 and top_route_7.
 
 ## Building and testing
 
