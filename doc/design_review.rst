@@ -134,7 +134,8 @@ runs are those of the testbench document, and a test marked planned does not exi
      - A 60 ps macro clock lead at SS shrinks to about 32 ps at FF against a flat 50 ps hold.
      - The lead is at least 60 ps at FF (about 110 ps at SS).
      - ``scripts/clock_tree.tcl`` (``sram_lead``) and hold at FF on the routed top. Run top_route_1
-       misses it: the SRAMs are clocked 23.1 ps at FF after their earliest input register.
+       misses it: the SRAMs are clocked 23.1 ps at FF after their earliest input register;
+       in run top_route_7 they are clocked 7.4 ps at FF after it (still open).
    * - R15
      - North strip too low
      - minor

@@ -14,9 +14,9 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| bench, 12 runs | BENCH PASS | 12 of 12 pass at both levels | top_route_5 sign-off | met |
-| valid symbols per lane per 1000 clocks | 11,990 to 12,010 | 12,000 | top_route_5 sign-off | met |
-| mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | signoff mutants on a7e9ea6 | met |
+| bench, 12 runs | BENCH PASS | 12 of 12 pass at both levels | top_route_7 sign-off | met |
+| valid symbols per lane per 1000 clocks | 11,990 to 12,010 | 12,000 | top_route_7 sign-off | met |
+| mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | top_route_7 sign-off | met |
 | mutants, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane_route_4 sign-off | met |
 | coverage, top, lines and branches | 90% | 96.4%, 95.3% | signoff coverage on a7e9ea6 | met |
 | lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` PASS, 28 checks | lane_route_4 | met |
@@ -29,26 +29,26 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | lane core_clk skew, insertion (SS) | 100 ps, 600 ps | 25.5 ps, 257.0 ps | clock_tree.tcl on lane_route_4 | met |
 | lane idle over full-load power | 20% | 17.1% | power_ratio.tcl on lane_route_4 | met |
 | lane scan chains flush | every chain | 4 chains, no wrong bit | scan_flush.py on lane_route_4 | met |
-| top cells of its own | plan 72,000, limit 1.5 x 72,000 | 72,094 after synthesis | top_route_5 sign-off | met |
-| top whole sign-off | SIGNOFF PASS | FAIL: 22 checks pass; slack, clocks and electrical open; macros, ir, lvs and rtl failed only on their pending rows, since removed. With `--release` after that: SIGNOFF FAIL, 27 pass, slack, clocks and electrical fail | top_route_5 sign-off and release run | open |
-| top setup slack, SS / TT / FF | 0 | +6.2, +144.5, +218.2 ps | top_route_5 sign-off | met |
-| top hold slack, func and scan, SS / TT / FF | 0 | +5.7, +2.8, -1.5 ps (one SI pin) | top_route_5 sign-off | missed at FF |
-| top static IR drop | 2% | 1.47% VDD, 1.11% VSS | top_route_5 sign-off | met |
-| top DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass (lanes traced to their pins) | top_route_5 sign-off | met |
-| top RTL comparison | proved or 64 random runs | outputs and 6,151 of 7,287 registers proved, 0 differences in 64 random runs | top_route_5 sign-off | met |
-| lane views in the top | the routed lane's LEF and Liberty | 0 differences | top_route_5 sign-off (macros) | met |
-| top core_clk port skew | 48 ps | 23.9 ps (SS) | top_route_5 sign-off | met |
-| top clock slew at TT | 60 ps | 129.1 ps on 22 of 7,101 pins (correlator sign history) | top_route_5 sign-off | missed |
-| top transition at SS | 320 ps | 328.0 ps and 321.6 ps on 2 pins | top_route_5 sign-off | missed |
-| hold buffers, share of cell area | 8% per level | lane 0.73%, top 0.81% | hold_buffer_share.tcl on lane_route_4 and top_route_5 | met |
-| SLVT share of cells | 28% | lane 0.57%, top 11.40% | slvt_share.tcl on lane_route_4 and top_route_5 | met |
-| core_clk flat, from the top pin | skew 100 ps, insertion 600 ps | skew 150.4 ps (SS), 119.4 ps (TT), 103.3 ps (FF); insertion 542.3 ps (SS) | clock_tree.tcl on lane_route_4 and top_route_5 | skew missed |
-| forwarded clocks flat, from the top pin (SS) | skew 80 ps, insertion 350 ps | 20.0 ps, 199.2 ps | clock_tree.tcl on lane_route_4 and top_route_5 | met |
-| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | -7.4 ps at FF (-18.0 at SS, -10.7 at TT) | clock_tree.tcl on top_route_5 | missed |
-| flat timing across the hierarchy, SS / TT / FF | 0 | func setup -30.9 ps at SS (u_desc_queue/entry from desc_valid), hold +5.7 / +2.8 / -1.5 ps; scan hold +1.3 / +2.8 / -2.7 ps (run top_route_1: -133.0, -78.8 and -226.2 ps) | flat_timing.tcl on lane_route_4 and top_route_5 | missed |
-| top scan flush, top idle over full-load power | every chain; 20% | not run on this build by the time of this commit (the target make was still on them); last figures, run top_route_1: 20 chains with no wrong bit, 38.0% before the held correlator | scan_flush.py, power_ratio.tcl | not run |
+| top cells of its own | plan 72,000, limit 1.5 x 72,000 | 72,094 after synthesis | top_route_7 sign-off | met |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release`: see the release notes below | top_route_7 | met |
+| top setup slack, SS / TT / FF | 0 | +6.5, +145.2, +217.5 ps | top_route_7 sign-off | met |
+| top hold slack, SS / TT / FF | 0 | func +25.3, +16.4, +10.1 ps; scan +25.3, +15.2, +6.5 ps | top_route_7 sign-off | met |
+| top static IR drop | 2% | 1.47% VDD, 1.11% VSS | top_route_7 sign-off | met |
+| top DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass (lanes traced to their pins) | top_route_7 sign-off | met |
+| top RTL comparison | proved or 64 random runs | outputs and 6,151 of 7,287 registers proved, 0 differences in 64 random runs | top_route_7 sign-off | met |
+| lane views in the top | the routed lane's LEF and Liberty | 0 differences | top_route_7 sign-off (macros) | met |
+| top core_clk port skew | 48 ps | 25.4 ps (SS) | top_route_7 sign-off | met |
+| top clock slew at TT | 60 ps | 47.3 ps (run top_route_5: 129.1 ps on 22 pins) | top_route_7 sign-off | met |
+| top transition at SS | 320 ps | 315.6 ps (run top_route_5: 328.0 ps) | top_route_7 sign-off | met |
+| hold buffers, share of cell area | 8% per level | lane 0.73%, top 0.86% | hold_buffer_share.tcl on lane_route_4 and top_route_7 | met |
+| SLVT share of cells | 28% | lane 0.57%, top 12.17% | slvt_share.tcl on lane_route_4 and top_route_7 | met |
+| core_clk flat, from the top pin | skew 100 ps, insertion 600 ps | skew 130.9 ps (SS), 98.8 ps (TT), 81.9 ps (FF); insertion 527.1 ps (SS) | clock_tree.tcl on lane_route_4 and top_route_7 | skew missed at SS |
+| forwarded clocks flat, from the top pin (SS) | skew 80 ps, insertion 350 ps | 20.0 ps, 199.2 ps | clock_tree.tcl on lane_route_4 and top_route_7 | met |
+| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | -7.4 ps at FF (-17.9 at SS, -10.7 at TT) | clock_tree.tcl on top_route_7 | missed |
+| flat timing across the hierarchy, SS / TT / FF | 0 | func setup -25.2 ps at SS (u_desc_queue/entry from desc_valid; +8.7 ps in the top's sign-off), +118.0, +194.7 ps; hold func +25.3 / +16.4 / +10.1 ps, scan +25.3 / +16.4 / +3.5 ps (run top_route_1: -133.0, -78.8 and -226.2 ps) | flat_timing.tcl on lane_route_4 and top_route_7 | setup missed at SS |
+| top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; POWER | scan_flush.py and power_ratio.tcl on top_route_7 | POWERSTATUS |
 
-Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst`; earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
+Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up to detailed route) and `runs/top_route_6.rst` (runs top_route_6 and top_route_7, the ECO stage on it); earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
 
 ## What is closed and open
 
@@ -57,6 +57,15 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 Open, each in `signoff/pending` with its figure and cause: flat setup timing across the hierarchy (`flat_timing`: -25.2 ps at SS on the descriptor input path, which has +8.7 ps in the top's sign-off; the input budget's reference register moves when the lanes are timed flat); the core clock's skew from the top pin at SS and the SRAMs' clock lead at FF (`clock_tree_core_flat`: 130.9 ps against 100 ps, and -7.4 ps against +60 ps for design review R14); and the idle power (`power_ratio_top`: 24.3% against 20%, of which the four lane FIFOs take 12.6 mW; no RTL change has been made for it). Scan capture cycles across the converter-to-core domains are not timed by any mode; the lane's flat scan hold at FF (+3.5 ps) is near its margin.
 
 Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5; `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` and `doc/hold_closure.rst` are generated by `make clock-table` and `make hold-report` from runs lane_route_4 and top_route_7.
+
+## Release notes, 1.0 candidate
+
+The tree of this commit, with runs lane_route_4 (`str_lane`) and top_route_7 (`amethyst_str`), is the candidate for release 1.0.
+
+- Sign-off: `str_lane` SIGNOFF PASS with 27 checks, and under `--release` SIGNOFF PASS with 28 (run lane_route_4); `amethyst_str` SIGNOFF PASS with 29 checks (run top_route_7), and under `--release`: RELEASE_VERDICT.
+- Closed: every check of the sign-off at both levels, and the project targets for hold at every corner in both modes (each level and flat), hold-buffer and SLVT shares, the forwarded clock trees, the scan flush of every chain, and the lane's idle power.
+- Open (rows of `signoff/pending`): `flat_timing`, setup -25.2 ps at SS on the descriptor input path in flat timing (+8.7 ps in the top's sign-off), where the input budget counts from a mean clock arrival that the lanes' registers move; `clock_tree_core_flat`, core clock skew from the top pin 130.9 ps at SS against 100 ps, and the SRAMs clocked 7.4 ps after their earliest input register at FF against 60 ps ahead (design review R14); `power_ratio_top`, idle power POWER_SHORT of full load against 20%.
+- Not done: the release's own rebuild. The build that these figures come from was made from an empty build folder in runs lane_route_4 and top_route_5 (the tree of commit 95b210a), and the top's ECO, VT and final stages were made again on it with the stage scripts of commit cef33c7; `make signoff` from a clean clone of this commit, which would take about five hours on this machine, has not been run. Release 1.0 is therefore not declared.
 
 ## Building and testing
 
