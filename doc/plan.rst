@@ -554,6 +554,8 @@ correlator therefore waits for signal energy (section Correlator below). The lan
 the delay line (3.5 mW), the raw input registers (2.1 mW) and the core clock trunk (1.8 mW)
 already add up to 19.0% of the full load in that run, so the target is out of reach without a
 change of the lane or of the raw path. The figures are in the run record of the idle power.
+With the correlator held, run top_route_7 measured 24.3% (29.0 of 119.5 mW at TT); in the
+breakdown of run top_route_5 the correlator drew 3.6 mW idle and the four lane FIFOs 12.6 mW.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

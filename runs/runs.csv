@@ -52,3 +52,4 @@ top_route_6,amethyst_str,signoff,5.2,0,7.2,,0,9947,3713876,SIGNOFF FAIL; 26 chec
 top_route_7,amethyst_str,eco,6.4,,10.2,,0,58837,cef33c7,on top_route_5's routed database; clock round: 11 leaves cut into 45 parts (34 copies) and 2 drivers sized for slew (INVx1 to INVx3; BUFx2 to BUFx6f); routed clean; functional round from setup -39.0 and hold -6.2: 89 cells sized and 35 hold buffers; routed clean; scan nothing to repair
 top_route_7,amethyst_str,vt,6.5,,10.1,,,,cef33c7,10 cells one flavour faster for setup; 20256 cells swapped; SLVT 12.2%
 top_route_7,amethyst_str,signoff,6.5,0,6.5,,0,9947,cef33c7,SIGNOFF PASS; 29 checks pass; slew at TT 47.3 ps worst; transition at SS 315.6 ps worst; core_clk port skew 25.4 ps; IR 1.47%
+top_route_7,amethyst_str,signoff,6.5,0,6.5,,0,9947,9dc9576,release run (--release): SIGNOFF PASS; 30 checks pass

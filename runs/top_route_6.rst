@@ -106,3 +106,31 @@ to repair (hold +6.5 ps). VT recovery started at +4.52 ps, took 10 cells one fla
 A first start of this run was killed by the kernel for memory 10 minutes in, in the clock
 round's detailed route (21 GB), while the sign-off and the target scripts of run top_route_6
 ran beside it; it was started again alone, from the stage's start.
+
+Sign-off of run top_route_7
+---------------------------
+
+``signoff run signoff/amethyst_str.toml -j 8 --record`` on the final database, with the pending
+rows of slack, clocks and electrical removed: SIGNOFF PASS, 29 checks. Setup +6.5 ps at SS
+(``g_raw[1].raw_register[140]`` into the correlator), +145.2 at TT and +217.5 at FF; hold at
+SS, TT and FF +25.3, +16.4 and +10.1 ps in func and +25.3, +15.2 and +6.5 ps in scan; clock
+slew at TT 47.3 ps at worst on 7,101 register clock pins; transition at SS 315.6 ps at worst;
+core_clk port skew 25.4 ps; IR drop 1.47% (VDD) and 1.11% (VSS); DRC, LVS, routing, the lane
+views, the RTL comparison (478 outputs and 6,151 of 7,287 register next states proved, no
+difference in 64 random runs), mutants (26 of 30, 14 of 20) and the bench pass.
+
+``signoff run signoff/amethyst_str.toml --release`` on the same database, with the pending list
+as committed at 9dc9576: SIGNOFF PASS, 30 checks (record among them).
+
+Target scripts on run top_route_7 (``make -k -j2 targets-top``): hold buffers 0.86% of the cell
+area, SLVT 12.17%, 20 scan chains flush with no wrong bit; core_clk skew from the top pin 130.9
+ps at SS, 98.8 at TT and 81.9 at FF, insertion 527.1 ps at SS; forwarded clocks 20.0 ps and
+199.2 ps at SS; SRAM lead -7.4 ps at FF (-17.9 at SS); flat timing setup -25.2 ps at SS in func
+on ``u_desc_queue/entry[2][0]`` from ``desc_valid`` (the same path has +8.7 ps in the top's
+sign-off: the required time is the same, and the data arrive 33.9 ps later flat), every hold
+figure met; idle over full-load power 24.3% (29.0 of 119.5 mW at TT). The power breakdown was not
+run again on this run. ``make clock-table`` regenerated the clock table from runs lane_route_4
+and top_route_7. ``make hold-report`` failed its own cross-check on the lane in scan mode at TT
+(19.2 ps against flat_timing.tcl's 23.8 ps): it timed every endpoint where flat_timing.tcl times
+the shift endpoints only (the worst, 19.2 ps, is the D pin of ``u_fifo/raw_data[141]``, which
+shift does not capture); it now times the same shift endpoints and counts the D pins apart.

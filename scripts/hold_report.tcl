@@ -262,7 +262,10 @@ proc hold_figures {prefix {endpoints {}}} {
   }
 }
 
-hold_figures sdc
+# The lane and flat sessions time, in scan mode, the shift endpoints that flat_timing.tcl chose
+# (its $endpoints), so that the figure compared with flat_timing.tcl's covers the same pins; the
+# scan flops' D pins are counted apart below.
+hold_figures sdc [expr {[info exists endpoints] ? $endpoints : {}}]
 
 # functional inputs of the scan flops in shift
 # The Liberty keeps an unconditional hold arc on D beside the ones conditioned on !SE, and it

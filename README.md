@@ -30,7 +30,7 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | lane idle over full-load power | 20% | 17.1% | power_ratio.tcl on lane_route_4 | met |
 | lane scan chains flush | every chain | 4 chains, no wrong bit | scan_flush.py on lane_route_4 | met |
 | top cells of its own | plan 72,000, limit 1.5 x 72,000 | 72,094 after synthesis | top_route_7 sign-off | met |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release`: see the release notes below | top_route_7 | met |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | top_route_7 | met |
 | top setup slack, SS / TT / FF | 0 | +6.5, +145.2, +217.5 ps | top_route_7 sign-off | met |
 | top hold slack, SS / TT / FF | 0 | func +25.3, +16.4, +10.1 ps; scan +25.3, +15.2, +6.5 ps | top_route_7 sign-off | met |
 | top static IR drop | 2% | 1.47% VDD, 1.11% VSS | top_route_7 sign-off | met |
@@ -46,7 +46,7 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | forwarded clocks flat, from the top pin (SS) | skew 80 ps, insertion 350 ps | 20.0 ps, 199.2 ps | clock_tree.tcl on lane_route_4 and top_route_7 | met |
 | SRAM clocks ahead of their input registers (R14) | 60 ps at FF | -7.4 ps at FF (-17.9 at SS, -10.7 at TT) | clock_tree.tcl on top_route_7 | missed |
 | flat timing across the hierarchy, SS / TT / FF | 0 | func setup -25.2 ps at SS (u_desc_queue/entry from desc_valid; +8.7 ps in the top's sign-off), +118.0, +194.7 ps; hold func +25.3 / +16.4 / +10.1 ps, scan +25.3 / +16.4 / +3.5 ps (run top_route_1: -133.0, -78.8 and -226.2 ps) | flat_timing.tcl on lane_route_4 and top_route_7 | setup missed at SS |
-| top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; POWER | scan_flush.py and power_ratio.tcl on top_route_7 | POWERSTATUS |
+| top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; 24.3% (29.0 of 119.5 mW at TT; run top_route_1: 38.0%) | scan_flush.py and power_ratio.tcl on top_route_7 | flush met, power missed |
 
 Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up to detailed route) and `runs/top_route_6.rst` (runs top_route_6 and top_route_7, the ECO stage on it); earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
 
@@ -54,7 +54,7 @@ Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`; the correlator waits for signal energy, merged at a7e9ea6, with the bench, mutants and coverage passing), the self-checking testbench (`tb/`), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), and the whole sign-off of both levels: SIGNOFF PASS for `str_lane` (run lane_route_4, also with `--release`) and for `amethyst_str` (run top_route_7). The ECO stage now closes the top's last misses on the routed database: a clock round cuts clock leaves whose sinks see more than 60 ps at SS and sizes the drivers of pins over their transition limit, the functional round repairs setup and hold on the new leaves' parasitics, and the clock tree's non-default rule is taken off the wires that stay, which had left 403 faults in run top_route_5's dropped round (`runs/top_route_6.rst`). Hold is met at every corner in both modes at each level and flat, with hold buffers at 0.73% (lane) and 0.86% (top) of the cell area.
 
-Open, each in `signoff/pending` with its figure and cause: flat setup timing across the hierarchy (`flat_timing`: -25.2 ps at SS on the descriptor input path, which has +8.7 ps in the top's sign-off; the input budget's reference register moves when the lanes are timed flat); the core clock's skew from the top pin at SS and the SRAMs' clock lead at FF (`clock_tree_core_flat`: 130.9 ps against 100 ps, and -7.4 ps against +60 ps for design review R14); and the idle power (`power_ratio_top`: 24.3% against 20%, of which the four lane FIFOs take 12.6 mW; no RTL change has been made for it). Scan capture cycles across the converter-to-core domains are not timed by any mode; the lane's flat scan hold at FF (+3.5 ps) is near its margin.
+Open, each in `signoff/pending` with its figure and cause: flat setup timing across the hierarchy (`flat_timing`: -25.2 ps at SS on the descriptor input path, which has +8.7 ps in the top's sign-off; most likely because the input budget's reference register, chosen near the mean core_clk arrival, moves when the lanes' registers are timed flat); the core clock's skew from the top pin at SS and the SRAMs' clock lead at FF (`clock_tree_core_flat`: 130.9 ps against 100 ps, and -7.4 ps against +60 ps for design review R14); and the idle power (`power_ratio_top`: 24.3% against 20%, of which the four lane FIFOs take 12.6 mW in run top_route_5's breakdown; no RTL change has been made for it). Scan capture cycles across the converter-to-core domains are not timed by any mode; the lane's flat scan hold at FF (+3.5 ps) is near its margin.
 
 Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5; `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` and `doc/hold_closure.rst` are generated by `make clock-table` and `make hold-report` from runs lane_route_4 and top_route_7.
 
@@ -62,9 +62,9 @@ Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of b
 
 The tree of this commit, with runs lane_route_4 (`str_lane`) and top_route_7 (`amethyst_str`), is the candidate for release 1.0.
 
-- Sign-off: `str_lane` SIGNOFF PASS with 27 checks, and under `--release` SIGNOFF PASS with 28 (run lane_route_4); `amethyst_str` SIGNOFF PASS with 29 checks (run top_route_7), and under `--release`: RELEASE_VERDICT.
+- Sign-off: `str_lane` SIGNOFF PASS with 27 checks, and under `--release` SIGNOFF PASS with 28 (run lane_route_4); `amethyst_str` SIGNOFF PASS with 29 checks (run top_route_7), and under `--release` SIGNOFF PASS with 30 checks (the record check among them).
 - Closed: every check of the sign-off at both levels, and the project targets for hold at every corner in both modes (each level and flat), hold-buffer and SLVT shares, the forwarded clock trees, the scan flush of every chain, and the lane's idle power.
-- Open (rows of `signoff/pending`): `flat_timing`, setup -25.2 ps at SS on the descriptor input path in flat timing (+8.7 ps in the top's sign-off), where the input budget counts from a mean clock arrival that the lanes' registers move; `clock_tree_core_flat`, core clock skew from the top pin 130.9 ps at SS against 100 ps, and the SRAMs clocked 7.4 ps after their earliest input register at FF against 60 ps ahead (design review R14); `power_ratio_top`, idle power POWER_SHORT of full load against 20%.
+- Open (rows of `signoff/pending`): `flat_timing`, setup -25.2 ps at SS on the descriptor input path in flat timing (+8.7 ps in the top's sign-off), most likely because the input budget counts from a register near the mean clock arrival, which the lanes' registers move; `clock_tree_core_flat`, core clock skew from the top pin 130.9 ps at SS against 100 ps, and the SRAMs clocked 7.4 ps after their earliest input register at FF against 60 ps ahead (design review R14); `power_ratio_top`, idle power 24.3% of full load against 20% (the four lane FIFOs take 12.6 mW of the 29.0 mW idle).
 - Not done: the release's own rebuild. The build that these figures come from was made from an empty build folder in runs lane_route_4 and top_route_5 (the tree of commit 95b210a), and the top's ECO, VT and final stages were made again on it with the stage scripts of commit cef33c7; `make signoff` from a clean clone of this commit, which would take about five hours on this machine, has not been run. Release 1.0 is therefore not declared.
 
 ## Building and testing
@@ -76,7 +76,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 - `signoff run --early` on the placed lane and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl`, which holds the placed lane and the flow's settings to the floorplan and scan targets.
 
-A clean clone passed in 15 minutes 25 seconds at commit 130be2f while sign-off runs shared the machine (11 minutes 45 seconds alone at e735a59). `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
+A clean clone passed in 16 minutes 10 seconds at commit 1d7a413 while the top's release sign-off shared the machine (11 minutes 45 seconds alone at e735a59). `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
 
 Tools the project needs, all on the `chip` machine: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, and Python 3.11 with numpy for the model.
 
