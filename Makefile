@@ -142,21 +142,32 @@ ci-coverage:
 
 # sign-off
 # Both levels to GDS, the whole sign-off of each and the target scripts, failing at the end if
-# any part failed. The targets keep the final databases as they are, so that a stage that failed
-# above is not run a second time.
+# any part failed. The lane's sign-off and targets run beside the top's flow (8 + 4 + 2 threads),
+# and the top's targets beside its sign-off, into logs under build/. The targets keep the final
+# databases as they are, so that a stage that failed above is not run a second time. The power
+# breakdown reads the activity that power-ratio-top leaves, and is made even when that ratio
+# misses its limit.
+SIGNOFF_CORES ?= 8
 signoff:
-	status=0; \
-	$(MAKE) final-lane lane-views final-top || status=1; \
-	$(MAKE) signoff-lane || status=1; \
+	status=0; mkdir -p build; \
+	$(MAKE) final-lane lane-views || status=1; \
+	{ s=0; $(MAKE) signoff-lane SIGNOFF_CORES=4 || s=1; \
+	  $(MAKE) -k targets-lane -o $(TARGETS_LANE_DB) || s=1; exit $$s; } > build/signoff_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) final-top || status=1; \
+	{ s=0; $(MAKE) -k -j2 targets-top -o $(TARGETS_LANE_DB) -o $(TARGETS_TOP_DB) || s=1; \
+	  $(MAKE) power-breakdown-top -o power-ratio-top -o $(TARGETS_LANE_DB) -o $(TARGETS_TOP_DB) || s=1; \
+	  exit $$s; } > build/targets_top.log 2>&1 & top=$$!; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k targets -o $(TARGETS_LANE_DB) -o $(TARGETS_TOP_DB) || status=1; \
+	wait $$lane || { status=1; echo "signoff: the lane's sign-off or targets failed (build/signoff_lane.log)"; }; \
+	wait $$top || { status=1; echo "signoff: a target of the top failed (build/targets_top.log)"; }; \
+	grep -h "SIGNOFF\|^FAIL\|^PASS" build/signoff_lane.log build/targets_top.log || true; \
 	exit $$status
 
 signoff-lane:
-	signoff run signoff/str_lane.toml --out build/signoff/str_lane
+	signoff run signoff/str_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/str_lane
 
 signoff-top:
-	signoff run signoff/amethyst_str.toml --out build/signoff/amethyst_str
+	signoff run signoff/amethyst_str.toml -j $(SIGNOFF_CORES) --out build/signoff/amethyst_str
 
 # hand-off
 $(TOP)/views/amethyst_str.lef: $(call stamp,$(TOP)/6_final.odb)
