@@ -44,7 +44,75 @@ if {![info exists ::env(CORNER)]} {
 source [file join [file dirname [info script]] read_flat.tcl]
 set mode $::env(MODE)
 set ::clock_tree_built 1
-read_sdc constraints/$top_design.$mode.sdc
+
+# port budgets
+# The top's SDC times its ports from the register that at_mean_arrival picks nearest the mean
+# core_clk (ring_clk, adc_clk) arrival. In the top's own sign-off the lanes and SRAMs are macros,
+# which that mean leaves out, so the ports are closed against the top's registers. Read flat,
+# the same call would also average the lanes' registers and the SRAMs' clock pins, and move the
+# reference (by 33.9 ps at SS on core_clk in run top_route_7), which changes the port budget
+# rather than checks it. Flat timing checks the paths across the hierarchy against the budgets
+# that the top is signed off with, so here the reference is chosen over the same registers:
+# neither in a lane nor an SRAM. The flat mean of every register is printed beside it.
+proc top_mean_arrival {clock} {
+  set all [::clock_arrival::latencies {fakeregfile_64x64 fakeram7_256x32}]
+  if {![dict exists $all $clock]} {
+    error "top_mean_arrival: $clock reaches no register"
+  }
+  set pins {}
+  set times {}
+  dict for {pin corners} [dict get $all $clock] {
+    if {[string match u_lane* [sta::get_full_name $pin]]} continue
+    dict set pins $pin $corners
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  if {![dict size $pins]} {
+    # Only the lanes' registers take this clock, and at_mean_arrival in the top's session,
+    # where the lanes are macros, gives the clock without a reference pin.
+    puts "port reference $clock: no top register, the clock's edge without a reference pin"
+    return [list -clock $clock]
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $clock] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "top_mean_arrival: $clock reaches every top register inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  lassign [::clock_arrival::measure $clock] -> -> flat_means
+  dict for {corner mean} $means {
+    puts [format "port reference %s at %s: %s, top registers' mean %.1f ps, every register's mean %.1f ps" \
+            $clock $corner $label [expr {$mean * 1e12}] [expr {[dict get $flat_means $corner] * 1e12}]]
+  }
+  return [list -clock $clock -reference_pin $pin]
+}
+
+if {$top_design eq "amethyst_str"} {
+  set sdc_file [open constraints/$top_design.$mode.sdc]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  set calls [regsub -all {\[at_mean_arrival } $sdc_text {[top_mean_arrival } sdc_text]
+  if {$calls == 0} {
+    error "no at_mean_arrival call in constraints/$top_design.$mode.sdc"
+  }
+  set flat_sdc [file join [file dirname $::env(TOP_SPEF)] flat_$mode.sdc]
+  set sdc_file [open $flat_sdc w]
+  puts -nonewline $sdc_file $sdc_text
+  close $sdc_file
+  read_sdc $flat_sdc
+} else {
+  read_sdc constraints/$top_design.$mode.sdc
+}
 
 # lane exceptions
 # The top's SDC holds only its own exceptions, so the crossings inside each lane are taken

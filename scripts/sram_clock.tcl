@@ -1,7 +1,10 @@
 # SRAM clock arrivals for clock_tree.tcl and clock_table.tcl
 
 # The latest rising arrival at an SRAM's clock pin, and the earliest rising arrival at the clock
-# pin of each register that starts its input cone
+# pin of each register that starts its input cone. get_fanin also returns a regfile itself among
+# the startpoints of its input cone (seen on run top_route_7). It is no register that feeds the
+# regfile, so it is left out; up to that run it was not, and the lead then read only the spread
+# between the early and late arrival at the regfile's own clock pins (-7.4 ps at FF).
 proc sram_clock_arrivals {sram} {
   set clock_arrival ""
   set inputs {}
@@ -14,6 +17,7 @@ proc sram_clock_arrivals {sram} {
   }
   set register_arrivals {}
   foreach register [get_fanin -to $inputs -startpoints_only -only_cells] {
+    if {[get_full_name $register] eq [get_full_name $sram]} continue
     foreach clock_pin [get_pins -of_objects $register -filter "is_clock == 1"] {
       set arrival [get_property $clock_pin arrival_min_rise]
       if {$arrival ne ""} {
