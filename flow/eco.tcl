@@ -78,9 +78,120 @@ if {$mode eq "clock"} {
   puts "eco: $slew_misses pins over their slew limit"
 }
 
+# SRAM clock lead
+# Each SRAM's clock is to arrive at least 60 ps at FF before the earliest register in its input
+# cone (the plan's clock table, design review R14). The tree puts it 130 ps ahead at SS with
+# placement parasitics, but on the routed top five regfiles kept only 38.7 to 57.2 ps at FF
+# (clock_tree.tcl on run top_route_7), since the registers' leaves come out faster once routed
+# and split. Here the lead is read at FF with the extracted wires and the SDC's derates (the
+# SRAM's latest clock arrival against the registers' earliest), and where it is under 65 ps
+# the BUFx2 delay cells that the tree put in front of that SRAM are taken out, one at a time,
+# until their delays at FF cover the shortfall. An earlier SRAM clock costs its write paths
+# setup (they keep over 600 ps) and gains its read paths; the SRAM's clock-to-output (218 ps
+# in its typical view) covers hold at its output registers.
+proc eco_rising_arrival {pin corner side} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> path_corner clock]} continue
+    if {$path_corner ne $corner || $clock ne "core_clk"} continue
+    set time [expr {[$path arrival] * 1e12}]
+    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+set sram_removals {}
+if {$mode eq "clock"} {
+  set sram_lead_target 65.0
+  foreach sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    set sram_name [get_full_name $sram]
+    set clock_arrival ""
+    set inputs {}
+    set clock_iterms {}
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        lappend clock_iterms [sta::sta_to_db_pin $pin]
+        set arrival [eco_rising_arrival $pin FF max]
+        if {$arrival ne "" && ($clock_arrival eq "" || $arrival > $clock_arrival)} {
+          set clock_arrival $arrival
+        }
+      } else {
+        lappend inputs $pin
+      }
+    }
+    set earliest ""
+    foreach register [get_fanin -to $inputs -startpoints_only -only_cells] {
+      if {[get_full_name $register] eq $sram_name} continue
+      foreach clock_pin [get_pins -of_objects $register -filter "is_clock == 1"] {
+        set arrival [eco_rising_arrival $clock_pin FF min]
+        if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+          set earliest $arrival
+        }
+      }
+    }
+    if {$clock_arrival eq "" || $earliest eq ""} {
+      error "eco: no clock or input register arrival at FF for $sram_name"
+    }
+    # The SDC's derates (0.95 early, 1.05 late, on every cell and wire of the tree) are taken
+    # off, so that the lead is the nominal one that clock_tree.tcl reads.
+    set lead [expr {$earliest / 0.95 - $clock_arrival / 1.05}]
+    puts [format "eco: %s clock %.1f ps at FF, %.1f ps ahead of its earliest input register" \
+            $sram_name [expr {$clock_arrival / 1.05}] $lead]
+    if {$lead >= $sram_lead_target} continue
+    # the chain: delay cells, then the BUFx8 at the SRAM's pins
+    set driver ""
+    foreach iterm $clock_iterms {
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        foreach candidate [[$iterm getNet] getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: no clock driver found for $sram_name"
+    }
+    set delays {}
+    set cell $driver
+    while {$cell ne "" && $cell ne "NULL"} {
+      set input [[$cell findITerm A] getNet]
+      set cell NULL
+      foreach candidate [$input getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set cell [$candidate getInst]
+        }
+      }
+      if {$cell eq "NULL" || ![string match macro_clock_delay_* [$cell getName]]
+          || [[$cell getMaster] getName] ne "BUFx2_ASAP7_75t_L"} break
+      set output_pin [sta::find_pin [$cell getName]/Y]
+      set input_pin [sta::find_pin [$cell getName]/A]
+      if {$output_pin eq "NULL" || $input_pin eq "NULL"} {
+        error "eco: pins of [$cell getName] not found"
+      }
+      set delay [expr {([eco_rising_arrival $output_pin FF max] - [eco_rising_arrival $input_pin FF max]) / 1.05}]
+      lappend delays [list $cell $delay]
+    }
+    set removed {}
+    set gained 0.0
+    foreach pair $delays {
+      if {$gained >= $sram_lead_target - $lead} break
+      lappend removed [lindex $pair 0]
+      set gained [expr {$gained + [lindex $pair 1]}]
+    }
+    puts [format "eco: %s short by %.1f ps; %d of its %d delay cells taken out (%.1f ps at FF)" \
+            $sram_name [expr {$sram_lead_target - $lead}] [llength $removed] [llength $delays] $gained]
+    lappend sram_removals {*}$removed
+  }
+}
+
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$mode eq "clock" ? ([dict size $split_nets] == 0 && $slew_misses == 0)
+if {$mode eq "clock" ? ([dict size $split_nets] == 0 && $slew_misses == 0 && [llength $sram_removals] == 0)
                       : (($mode eq "scan" || $setup_slack >= 0) && $hold_slack >= 0)} {
   puts "eco: nothing to repair in $mode"
   if {$mode ne "scan"} {
@@ -205,6 +316,21 @@ if {$mode eq "clock"} {
     puts "eco: clock leaf $name cut into [llength $groups] parts"
   }
   puts "eco: $copies leaf buffer copies"
+  # SRAM delay cells out: the cell's loads go to its input net, which is routed again
+  foreach cell $sram_removals {
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $cell} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    set name [$cell getName]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    dict set clock_nets [$input getName] $input
+    puts "eco: $name taken out"
+  }
   # signal slew, capacitance and fanout
   repair_design -slew_margin 5 -cap_margin 5
   # repair_design sees no wire here (EST-0027: the extracted parasitics are not its estimate),
