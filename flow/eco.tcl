@@ -189,194 +189,9 @@ if {$mode eq "clock"} {
   }
 }
 
-# Late clock subtrees
-# The plan holds core_clk to 100 ps of skew from the top pin to every register. On the routed
-# top the top's own registers spread from 396 to 527 ps at SS (flat, run top_route_7): the late
-# end lies under clock gates whose branches the tree builder padded with balancing buffers
-# (delaybuf_*) or that the tree stage padded (gate_delay_buffer_*), and that came out later
-# once routed. Here, at SS with the extracted wires and the derates taken off, while the latest
-# top register lies more than 97 ps after the earliest, one such buffer on its clock path is
-# taken out: the lowest one whose subtree holds only registers (no lane or SRAM pin), stays at
-# or after the earliest register without it, and has at least its delay plus 10 ps of setup
-# slack at every data pin below it (the registers there capture earlier by that delay).
-set skew_removals {}
-set skew_insertions {}
-if {$mode eq "clock"} {
-  set skew_target 97.0
-  set arrival_of {}
-  set parent_of {}
-  set subtree {}
-  set forbidden {}
-  # clock path of a sink, from its driver up to the port, as database instances
-  proc eco_clock_path {iterm} {
-    set path {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-      set driver NULL
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "NULL" || [llength $path] > 40} break
-      lappend path $driver
-      set input NULL
-      foreach candidate [$driver getITerms] {
-        if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"
-            && [[$candidate getMTerm] getName] in {A CLK}} {
-          set input $candidate
-        }
-      }
-      if {$input eq "NULL"} break
-      set net [$input getNet]
-    }
-    return $path
-  }
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] in {clk rclk wclk core_clk} && [$iterm getNet] ne "NULL"} {
-        foreach parent [eco_clock_path $iterm] {
-          dict set forbidden [$parent getName] 1
-        }
-      }
-    }
-  }
-  set slack_of {}
-  set pin_of {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set ref [get_property $cell ref_name]
-    if {[string match ICG* $ref] || ![string match *_ASAP7_75t_* $ref]} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} continue
-    set path [eco_clock_path $iterm]
-    set arrival [eco_rising_arrival $pin SS max]
-    if {$arrival eq ""} continue
-    set key [get_full_name $pin]
-    set slack 1e9
-    foreach data_pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_property $data_pin is_clock]} continue
-      set pin_slack [get_property $data_pin slack_max]
-      if {$pin_slack ne "" && $pin_slack < $slack} {
-        set slack $pin_slack
-      }
-    }
-    dict set slack_of $key $slack
-    dict set pin_of $key $pin
-    dict set arrival_of $key [expr {$arrival / 1.05}]
-    dict set parent_of $key $path
-    foreach inst $path {
-      dict lappend subtree [$inst getName] $key
-    }
-  }
-  set removed_names {}
-  for {set round 0} {$round < 60} {incr round} {
-    set earliest 1e9
-    set latest -1e9
-    set latest_key ""
-    dict for {key arrival} $arrival_of {
-      if {$arrival < $earliest} { set earliest $arrival }
-      if {$arrival > $latest} { set latest $arrival; set latest_key $key }
-    }
-    if {$latest - $earliest <= $skew_target} break
-    set chosen ""
-    foreach inst [dict get $parent_of $latest_key] {
-      set name [$inst getName]
-      if {[dict exists $removed_names $name] || [dict exists $forbidden $name]} continue
-      if {![regexp {(^|/)(delaybuf_|gate_delay_buffer_)} $name]
-          || ![string match BUF* [[$inst getMaster] getName]]} continue
-      set output_pin [sta::find_pin $name/Y]
-      set input_pin [sta::find_pin $name/A]
-      if {$output_pin eq "NULL" || $input_pin eq "NULL"} continue
-      set delay [expr {([eco_rising_arrival $output_pin SS max] - [eco_rising_arrival $input_pin SS max]) / 1.05}]
-      set keys [dict get $subtree $name]
-      set low 1e9
-      foreach key $keys {
-        set low [expr {min($low, [dict get $arrival_of $key])}]
-      }
-      if {$low - $delay < $earliest} continue
-      set slack 1e9
-      foreach key $keys {
-        set slack [expr {min($slack, [dict get $slack_of $key])}]
-      }
-      if {$slack < $delay + 10.0} continue
-      set chosen [list $inst $delay [llength $keys] $slack]
-      break
-    }
-    if {$chosen eq ""} {
-      puts [format "eco: skew %.1f ps at SS; no buffer on the clock path of %s can go" [expr {$latest - $earliest}] $latest_key]
-      break
-    }
-    lassign $chosen inst delay count slack
-    puts [format "eco: skew %.1f ps at SS; %s (%.1f ps) goes, %d registers under it, setup slack %.1f ps there" \
-            [expr {$latest - $earliest}] [$inst getName] $delay $count $slack]
-    dict set removed_names [$inst getName] 1
-    lappend skew_removals $inst
-    foreach key [dict get $subtree [$inst getName]] {
-      dict set arrival_of $key [expr {[dict get $arrival_of $key] - $delay}]
-      dict set slack_of $key [expr {[dict get $slack_of $key] - $delay}]
-    }
-  }
-  # Early leaves: where the spread is still over the target, a leaf buffer whose registers all
-  # lie more than the target before the latest gets a BUFx2 in front of it (about 15 ps at SS,
-  # as the tree stage measured), if every path launched from those registers keeps the delay
-  # plus 10 ps of setup slack (read at their outputs) and none of them then passes the latest.
-  set leaf_delay 15.0
-  set latest -1e9
-  dict for {key arrival} $arrival_of {
-    set latest [expr {max($latest, $arrival)}]
-  }
-  set leaves {}
-  dict for {key arrival} $arrival_of {
-    if {$arrival >= $latest - $skew_target} continue
-    set leaf [lindex [dict get $parent_of $key] 0]
-    if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
-      dict set leaves [$leaf getName] $leaf
-    }
-  }
-  set skew_insertions {}
-  dict for {name leaf} $leaves {
-    if {[dict exists $forbidden $name]} continue
-    set keys [dict get $subtree $name]
-    set high -1e9
-    set launch_slack 1e9
-    foreach key $keys {
-      set high [expr {max($high, [dict get $arrival_of $key])}]
-    }
-    if {$high + $leaf_delay > $latest} continue
-    foreach key $keys {
-      set register [get_cells -of_objects [dict get $pin_of $key]]
-      foreach output [get_pins -of_objects $register -filter "direction == output"] {
-        set pin_slack [get_property $output slack_max]
-        if {$pin_slack ne "" && $pin_slack < $launch_slack} {
-          set launch_slack $pin_slack
-        }
-      }
-    }
-    if {$launch_slack < $leaf_delay + 10.0} {
-      puts [format "eco: early leaf %s kept, setup slack %.1f ps after its registers" $name $launch_slack]
-      continue
-    }
-    lappend skew_insertions $leaf
-    foreach key $keys {
-      dict set arrival_of $key [expr {[dict get $arrival_of $key] + $leaf_delay}]
-    }
-    puts [format "eco: early leaf %s, %d registers up to %.1f ps, gets a delay cell (setup slack %.1f ps after them)" \
-            $name [llength $keys] $high $launch_slack]
-  }
-  set earliest 1e9
-  dict for {key arrival} $arrival_of {
-    set earliest [expr {min($earliest, $arrival)}]
-  }
-  puts [format "eco: top registers' skew %.1f ps at SS expected before the leaf splits" [expr {$latest - $earliest}]]
-}
-
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$mode eq "clock" ? ([dict size $split_nets] == 0 && $slew_misses == 0 && [llength $sram_removals] == 0
-                                                          && [llength $skew_removals] == 0
-                                                          && [llength $skew_insertions] == 0)
+if {$mode eq "clock" ? ([dict size $split_nets] == 0 && $slew_misses == 0 && [llength $sram_removals] == 0)
                       : (($mode eq "scan" || $setup_slack >= 0) && $hold_slack >= 0)} {
   puts "eco: nothing to repair in $mode"
   if {$mode ne "scan"} {
@@ -501,9 +316,8 @@ if {$mode eq "clock"} {
     puts "eco: clock leaf $name cut into [llength $groups] parts"
   }
   puts "eco: $copies leaf buffer copies"
-  # SRAM delay cells and late balancing buffers out: the cell's loads go to its input net,
-  # which is routed again
-  foreach cell [concat $sram_removals $skew_removals] {
+  # SRAM delay cells out: the cell's loads go to its input net, which is routed again
+  foreach cell $sram_removals {
     set input [[$cell findITerm A] getNet]
     set output [[$cell findITerm Y] getNet]
     foreach iterm [$output getITerms] {
@@ -517,26 +331,6 @@ if {$mode eq "clock"} {
     dict set clock_nets [$input getName] $input
     puts "eco: $name taken out"
   }
-  # delay cells in front of early leaves
-  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set inserted 0
-  foreach leaf $skew_insertions {
-    set feed [[$leaf findITerm A] getNet]
-    incr inserted
-    set cell [odb::dbInst_create $block $delay_master eco_leaf_delay_$inserted]
-    set delayed [odb::dbNet_create $block eco_leaf_delay_net_$inserted]
-    $delayed setSigType CLOCK
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $delayed
-    [$cell findITerm A] connect $feed
-    [$cell findITerm Y] connect $delayed
-    lassign [$leaf getLocation] x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    dict set clock_nets [$feed getName] $feed
-    dict set clock_nets [$delayed getName] $delayed
-  }
-  puts "eco: $inserted delay cells in front of early leaves"
   # signal slew, capacitance and fanout
   repair_design -slew_margin 5 -cap_margin 5
   # repair_design sees no wire here (EST-0027: the extracted parasitics are not its estimate),
