@@ -53,3 +53,8 @@ top_route_7,amethyst_str,eco,6.4,,10.2,,0,58837,cef33c7,on top_route_5's routed 
 top_route_7,amethyst_str,vt,6.5,,10.1,,,,cef33c7,10 cells one flavour faster for setup; 20256 cells swapped; SLVT 12.2%
 top_route_7,amethyst_str,signoff,6.5,0,6.5,,0,9947,cef33c7,SIGNOFF PASS; 29 checks pass; slew at TT 47.3 ps worst; transition at SS 315.6 ps worst; core_clk port skew 25.4 ps; IR 1.47%
 top_route_7,amethyst_str,signoff,6.5,0,6.5,,0,9947,9dc9576,release run (--release): SIGNOFF PASS; 30 checks pass
+top_route_8,amethyst_str,eco,4.3,,9.8,,0,,14227bc,on top_route_5's routed database; clock round as top_route_7's plus 11 delay cells taken out in front of six regfiles (SRAM lead under 65 ps at FF); routed clean; functional round from setup -39.0 and hold -17.2: 95 cells resized and 44 hold buffers; routed clean; scan nothing to repair
+top_route_8,amethyst_str,vt,4.3,,9.8,,,,14227bc,20215 cells swapped; SLVT 12.2%; SRAM lead 67.5 ps at FF; core skew 130.8 ps at SS; flat timing PASS (setup +3.8 ps at SS)
+top_route_9,amethyst_str,eco,10.8,,9.8,,0,,661e978,as top_route_8 plus a skew step: 2 balancing buffers out and 50 delay cells in front of early leaves; functional round from setup -21.3 and hold -17.0: 9 resized and 13 hold buffers; core skew 100.0 ps at SS but SRAM lead 59.4 ps at FF and flat setup -4.2 ps; not adopted
+release_1.0,str_lane,signoff,25.3,0,3.5,,0,,368e8c9,clean-clone make signoff; SIGNOFF PASS 27 checks; every lane target PASS; figures equal to lane_route_4
+release_1.0,amethyst_str,signoff,6.5,0,6.5,,0,,368e8c9,clean-clone make signoff (4 h 44 min); SIGNOFF PASS 29 checks; flat timing PASS (+2.6 ps at SS); clock tree FAIL (skew 130.9 ps SS; SRAM lead 38.7 ps FF); power ratio 24.3% FAIL; figures equal to top_route_7

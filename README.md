@@ -6,11 +6,11 @@ Amethyst-STR is the burst-mode symbol timing recovery of one upstream port of a 
 
 The routed top of run top_route_7, cells coloured by unit: four lanes in the south row, the nine regfiles and the ONU table in the north strip with the tracker (east), correlator (west), delay line, burst control and descriptor queue around them, and the converter-data port buffers in the rows under the lanes. Global-route congestion of the top: `doc/img/amethyst_str_congestion.png` (run top_route_5's global route, which runs 6 and 7 share); the routed lane by unit and its congestion: `doc/img/str_lane_routed.png` and `doc/img/str_lane_congestion.png` (run lane_route_4). All four are made by `make pictures` from the build's databases.
 
-**Status: both levels give SIGNOFF PASS.** `str_lane` is run lane_route_4 and `amethyst_str` is run top_route_7 (`runs/lane_route_4.rst`, `runs/top_route_6.rst`): the top's routed database of run top_route_5, built from an empty build folder, with the ECO stage of commit cef33c7 run on it by `make final-top` (a clock round that cuts long clock leaves and sizes two slow drivers, then the functional and scan rounds), VT recovery and the final stage. The build folder's stages are those of commit cef33c7 (the lane's ECO stage, made again with that script, came out byte for byte the same). Three project targets stay open in `signoff/pending`: flat setup timing across the hierarchy at SS, the core clock's flat skew with the SRAMs' clock lead (R14), and the idle power ratio.
+**Status: release 1.0 is built.** `make signoff` from a clean clone of commit 368e8c9 with an empty build folder (run release_1.0, 4 h 44 min on this machine) rebuilt both levels and gives SIGNOFF PASS on both: `str_lane` with 27 checks and `amethyst_str` with 29. Its figures equal those of runs lane_route_4 and top_route_7 in every figure compared (sign-off setup, hold, cells and power at both levels; the top's flat timing, clock tree, hold-buffer and SLVT shares, scan flush and power ratio; the lane's clock tree, flat timing, scan flush and power ratio), so that build repeats. Two project targets stay open in `signoff/pending`: the core clock's flat skew (with the SRAMs' clock lead, R14, in the release run) and the idle power ratio. After the release, the ECO stage takes delay cells out in front of the SRAMs whose clock lead is short (run top_route_8, commit 14227bc: R14 met at 67.5 ps at FF, flat timing passes); that run's own sign-off was not completed, so it is not part of the release (`runs/top_route_8.rst`).
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/runs.csv` and the run records beside it; sign-off figures are recorded in `runs/signoff.csv`.
+Figures come from the runs named in `runs/runs.csv` and the run records beside it; sign-off figures are recorded in `runs/signoff.csv`. Run release_1.0 is the clean-clone `make signoff` of commit 368e8c9; every sign-off and target figure it gave equals that of runs lane_route_4 and top_route_7, so rows that name those runs hold for it too.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -19,7 +19,7 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | top_route_7 sign-off | met |
 | mutants, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane_route_4 sign-off | met |
 | coverage, top, lines and branches | 90% | 96.4%, 95.3% | signoff coverage on a7e9ea6 | met |
-| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` PASS, 28 checks | lane_route_4 | met |
+| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (release_1.0 and lane_route_4); `--release` PASS, 28 checks (lane_route_4) | release_1.0 | met |
 | lane setup slack, SS / TT / FF | 0 | +25.3, +157.2, +213.8 ps | lane_route_4 sign-off | met |
 | lane hold slack, func / scan, worst corner | 0 | +10.4 ps, +3.5 ps (FF) | lane_route_4 sign-off | met |
 | lane static IR drop | 1% | 0.78% VDD, 0.73% VSS | lane_route_4 sign-off | met |
@@ -30,7 +30,7 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | lane idle over full-load power | 20% | 17.1% | power_ratio.tcl on lane_route_4 | met |
 | lane scan chains flush | every chain | 4 chains, no wrong bit | scan_flush.py on lane_route_4 | met |
 | top cells of its own | plan 72,000, limit 1.5 x 72,000 | 72,094 after synthesis | top_route_7 sign-off | met |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | top_route_7 | met |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (release_1.0 and top_route_7); `--release` SIGNOFF PASS, 30 checks (top_route_7) | release_1.0 | met |
 | top setup slack, SS / TT / FF | 0 | +6.5, +145.2, +217.5 ps | top_route_7 sign-off | met |
 | top hold slack, SS / TT / FF | 0 | func +25.3, +16.4, +10.1 ps; scan +25.3, +15.2, +6.5 ps | top_route_7 sign-off | met |
 | top static IR drop | 2% | 1.47% VDD, 1.11% VSS | top_route_7 sign-off | met |
@@ -42,30 +42,31 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | top transition at SS | 320 ps | 315.6 ps (run top_route_5: 328.0 ps) | top_route_7 sign-off | met |
 | hold buffers, share of cell area | 8% per level | lane 0.73%, top 0.86% | hold_buffer_share.tcl on lane_route_4 and top_route_7 | met |
 | SLVT share of cells | 28% | lane 0.57%, top 12.17% | slvt_share.tcl on lane_route_4 and top_route_7 | met |
-| core_clk flat, from the top pin | skew 100 ps, insertion 600 ps | skew 130.9 ps (SS), 98.8 ps (TT), 81.9 ps (FF); insertion 527.1 ps (SS) | clock_tree.tcl on lane_route_4 and top_route_7 | skew missed at SS |
+| core_clk flat, from the top pin | skew 100 ps, insertion 600 ps | skew 130.9 ps (SS), 98.8 ps (TT), 81.9 ps (FF); insertion 527.1 ps (SS); run top_route_9 reached 100.0 ps at SS but was not adopted | clock_tree.tcl in release_1.0 | skew missed at SS |
 | forwarded clocks flat, from the top pin (SS) | skew 80 ps, insertion 350 ps | 20.0 ps, 199.2 ps | clock_tree.tcl on lane_route_4 and top_route_7 | met |
-| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | -7.4 ps at FF (-17.9 at SS, -10.7 at TT) | clock_tree.tcl on top_route_7 | missed |
-| flat timing across the hierarchy, SS / TT / FF | 0 | func setup -25.2 ps at SS (u_desc_queue/entry from desc_valid; +8.7 ps in the top's sign-off), +118.0, +194.7 ps; hold func +25.3 / +16.4 / +10.1 ps, scan +25.3 / +16.4 / +3.5 ps (run top_route_1: -133.0, -78.8 and -226.2 ps) | flat_timing.tcl on lane_route_4 and top_route_7 | setup missed at SS |
-| top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; 24.3% (29.0 of 119.5 mW at TT; run top_route_1: 38.0%) | scan_flush.py and power_ratio.tcl on top_route_7 | flush met, power missed |
+| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | 38.7 ps at FF (69.2 at SS, 49.4 at TT); 67.5 ps at FF in run top_route_8 after the release (its sign-off not completed). The figure of -7.4 ps given before was the spread at a regfile's own clock pins, since the script counted the regfile among its input registers | clock_tree.tcl in release_1.0 and on top_route_8 | missed in the release |
+| flat timing across the hierarchy, SS / TT / FF | 0 | func setup +2.6, +145.2, +217.5 ps; hold func +25.3 / +16.4 / +10.1 ps, scan +25.3 / +16.4 / +10.1 ps (run top_route_1: -133.0, -78.8 and -226.2 ps). The ports' reference register is now chosen over the top's own registers, as in the top's sign-off; flat, the lanes' registers had moved it and given -25.2 ps | flat_timing.tcl in release_1.0 | met |
+| top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; 24.3% (29.0 of 119.5 mW at TT; run top_route_1: 38.0%) | scan_flush.py and power_ratio.tcl in release_1.0 | flush met, power missed |
 
-Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up to detailed route) and `runs/top_route_6.rst` (runs top_route_6 and top_route_7, the ECO stage on it); earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
+Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up to detailed route), `runs/top_route_6.rst` (runs top_route_6 and top_route_7, the ECO stage on it) and `runs/top_route_8.rst` (the two mended measurements, runs top_route_8 and top_route_9, and the release run); earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
 
 ## What is closed and open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`; the correlator waits for signal energy, merged at a7e9ea6, with the bench, mutants and coverage passing), the self-checking testbench (`tb/`), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), and the whole sign-off of both levels: SIGNOFF PASS for `str_lane` (run lane_route_4, also with `--release`) and for `amethyst_str` (run top_route_7). The ECO stage now closes the top's last misses on the routed database: a clock round cuts clock leaves whose sinks see more than 60 ps at SS and sizes the drivers of pins over their transition limit, the functional round repairs setup and hold on the new leaves' parasitics, and the clock tree's non-default rule is taken off the wires that stay, which had left 403 faults in run top_route_5's dropped round (`runs/top_route_6.rst`). Hold is met at every corner in both modes at each level and flat, with hold buffers at 0.73% (lane) and 0.86% (top) of the cell area.
 
-Open, each in `signoff/pending` with its figure and cause: flat setup timing across the hierarchy (`flat_timing`: -25.2 ps at SS on the descriptor input path, which has +8.7 ps in the top's sign-off; most likely because the input budget's reference register, chosen near the mean core_clk arrival, moves when the lanes' registers are timed flat); the core clock's skew from the top pin at SS and the SRAMs' clock lead at FF (`clock_tree_core_flat`: 130.9 ps against 100 ps, and -7.4 ps against +60 ps for design review R14); and the idle power (`power_ratio_top`: 24.3% against 20%, of which the four lane FIFOs take 12.6 mW in run top_route_5's breakdown; no RTL change has been made for it). Scan capture cycles across the converter-to-core domains are not timed by any mode; the lane's flat scan hold at FF (+3.5 ps) is near its margin.
+Open, each in `signoff/pending` with its figure, cause and attempts: the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 130.9 ps against 100 ps; the lanes' registers arrive about 55 ps after the top's because the top taps each lane pin for its Liberty view's insertion, 187.7 ps, while the lane's registers sit 231.5 to 257.0 ps after its pin), with the SRAMs' clock lead at FF in the release run (38.7 ps against 60 ps for design review R14; 67.5 ps in run top_route_8 after the release); and the idle power (`power_ratio_top`: 24.3% against 20%, of which the four lane FIFOs take 12.6 mW in run top_route_5's breakdown; no RTL change has been made for it). Scan capture cycles across the converter-to-core domains are not timed by any mode.
 
 Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (both ran on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files); `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` and `doc/hold_closure.rst` are generated by `make clock-table` and `make hold-report` from runs lane_route_4 and top_route_7.
 
-## Release notes, 1.0 candidate
+## Release notes, 1.0
 
-The tree of this commit, with runs lane_route_4 (`str_lane`) and top_route_7 (`amethyst_str`), is the candidate for release 1.0.
+Release 1.0 is commit 368e8c9, built by run release_1.0: `make signoff` from a clean clone of that commit with an empty build folder (4 h 44 min, ending with status 2 since two target scripts fail as listed below).
 
-- Sign-off: `str_lane` SIGNOFF PASS with 27 checks, and under `--release` SIGNOFF PASS with 28 (run lane_route_4); `amethyst_str` SIGNOFF PASS with 29 checks (run top_route_7), and under `--release` SIGNOFF PASS with 30 checks (the record check among them).
-- Closed: every check of the sign-off at both levels, and the project targets for hold at every corner in both modes (each level and flat), hold-buffer and SLVT shares, the forwarded clock trees, the scan flush of every chain, and the lane's idle power.
-- Open (rows of `signoff/pending`): `flat_timing`, setup -25.2 ps at SS on the descriptor input path in flat timing (+8.7 ps in the top's sign-off), most likely because the input budget counts from a register near the mean clock arrival, which the lanes' registers move; `clock_tree_core_flat`, core clock skew from the top pin 130.9 ps at SS against 100 ps, and the SRAMs clocked 7.4 ps after their earliest input register at FF against 60 ps ahead (design review R14); `power_ratio_top`, idle power 24.3% of full load against 20% (the four lane FIFOs take 12.6 mW of the 29.0 mW idle).
-- Not done: the release's own rebuild. The build that these figures come from was made from an empty build folder in runs lane_route_4 and top_route_5 (the tree of commit 95b210a), and the top's ECO, VT and final stages were made again on it with the stage scripts of commit cef33c7; `make signoff` from a clean clone of this commit, which would take about five hours on this machine, has not been run. Release 1.0 is therefore not declared.
+- Sign-off in that run: `str_lane` SIGNOFF PASS with 27 checks, `amethyst_str` SIGNOFF PASS with 29 checks. `signoff run --release` on both levels was started on that build at the end of this work; its verdict is not recorded here (the last recorded `--release` verdicts, SIGNOFF PASS with 28 and 30 checks, are those of runs lane_route_4 and top_route_7, whose databases the release run rebuilt with equal figures).
+- Figures: equal to those of runs lane_route_4 and top_route_7 in every figure compared (top setup +6.5 ps, hold +6.5 ps, 72,094 cells, 200.6 mW; lane setup +25.3 ps, hold +3.5 ps; the target figures above), so no figure moved.
+- Closed: every check of the sign-off at both levels; the project targets for hold at every corner in both modes (each level and flat), flat setup across the hierarchy (+2.6 ps at SS), hold-buffer and SLVT shares (0.86% and 12.17% at the top), the forwarded clock trees, the scan flush of 20 chains, and the lane's idle power (17.1%).
+- Open (rows of `signoff/pending`): `clock_tree_core_flat`, core clock skew from the top pin 130.9 ps at SS against 100 ps, and the SRAMs clocked 38.7 ps at FF ahead of their earliest input register against 60 ps (R14); `power_ratio_top`, idle power 24.3% of full load against 20%.
+- After the release, on main: the ECO clock round's SRAM step (run top_route_8) meets R14; its sign-off was started and did not complete (a first try, made in a build folder without the lane's own sign-off report, failed the levels and record checks for that reason), so it waits for the next release's rebuild.
 
 ## Building and testing
 
