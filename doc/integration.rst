@@ -233,12 +233,13 @@ Open items
 ----------
 
 The sign-off's pending list is the reference for what is open, with each item's figure from its
-run. It holds no sign-off check of either level now: run top_route_7 signs the top off and run
-lane_route_4 the lane. Three project targets stand on it: flat timing across the hierarchy
-(``flat_timing``: setup at SS on the descriptor inputs, whose budget counts from a mean clock
-arrival that moves when the lanes' registers are timed flat), the core clock's skew from the
-top pin and the SRAMs' early clock (``clock_tree_core_flat``, design review R14), and the idle
-power (``power_ratio_top``). The block is handed over with these three open.
+run. It holds no sign-off check of either level now: release 1.0 (run release_1.0, the
+clean-clone build of commit 368e8c9) signs off both levels. Two project targets stand on it:
+the core clock's skew from the top pin, with the SRAMs' clock lead of design review R14
+(``clock_tree_core_flat``: 130.9 ps at SS against 100 ps, and 38.7 ps at FF against 60 ps in the
+release), and the idle power (``power_ratio_top``: 24.3% against 20%). Flat timing across the
+hierarchy is met in the release: the ports' budgets count from the same register as in the
+top's sign-off. The block is handed over with these two open.
 
 What the views do not model
 ---------------------------
