@@ -58,3 +58,5 @@ top_route_8,amethyst_str,vt,4.3,,9.8,,,,14227bc,20215 cells swapped; SLVT 12.2%;
 top_route_9,amethyst_str,eco,10.8,,9.8,,0,,661e978,as top_route_8 plus a skew step: 2 balancing buffers out and 50 delay cells in front of early leaves; functional round from setup -21.3 and hold -17.0: 9 resized and 13 hold buffers; core skew 100.0 ps at SS but SRAM lead 59.4 ps at FF and flat setup -4.2 ps; not adopted
 release_1.0,str_lane,signoff,25.3,0,3.5,,0,,368e8c9,clean-clone make signoff; SIGNOFF PASS 27 checks; every lane target PASS; figures equal to lane_route_4
 release_1.0,amethyst_str,signoff,6.5,0,6.5,,0,,368e8c9,clean-clone make signoff (4 h 44 min); SIGNOFF PASS 29 checks; flat timing PASS (+2.6 ps at SS); clock tree FAIL (skew 130.9 ps SS; SRAM lead 38.7 ps FF); power ratio 24.3% FAIL; figures equal to top_route_7
+release_1.0,str_lane,signoff,25.3,0,3.5,,0,,368e8c9,release run (--release) on the release build: SIGNOFF PASS; 27 checks pass; lock not applicable (no lock folder beside that clone)
+release_1.0,amethyst_str,signoff,6.5,0,6.5,,0,,368e8c9,release run (--release) on the release build: SIGNOFF PASS; 29 checks pass; lock not applicable (no lock folder beside that clone)

@@ -103,17 +103,21 @@ def main():
             rows.append([label, mode] + [slack_cell(figures, f"{level}:{mode}:{corner}:sdc") for corner in CORNERS])
     lines += list_table("Hold slack", ["level (run)", "mode", "SS", "TT", "FF"], rows, [28, 9, 21, 21, 21])
 
+    # The lane and flat scan rows time the shift endpoints that flat_timing.tcl chooses, and the
+    # top's row every endpoint, so the D-input misses are counted apart and said where they fall.
     shares = []
     for level, label in levels:
         corner = worst_corner(figures, level, "scan", "sdc")
         data = int(figures.number(f"{level}:scan:{corner}:sdc:data_pin_violations"))
-        total = int(figures.number(f"{level}:scan:{corner}:sdc:hold_violations"))
-        shares.append(f"{data:,} of {total:,} at {corner} for the {level}")
-    lines += ["In scan mode these rows also check hold at the scan flops' D inputs. The Liberty checks D "
-              "with an unconditional arc beside the ones conditioned on SE low, and it stays active while "
-              "SE is held at 1, although shift captures SI and not D. Violations on D inputs make up "
-              f"{', '.join(shares[:-1])}{' and ' if len(shares) > 1 else ''}{shares[-1]}. These are paths that shift never makes, so the scan rows are "
-              "pessimistic there, and the shift paths proper are timed in the next section.", ""]
+        where = "counted in its row" if level == "top" else "outside its row"
+        shares.append(f"{data:,} at {corner} for the {level} ({where})")
+    lines += ["In scan mode the lane and flat rows time the shift endpoints that ``flat_timing.tcl`` "
+              "chooses, and the top's row every endpoint. The Liberty also checks hold at the scan flops' "
+              "D inputs, with an unconditional arc beside the ones conditioned on SE low, which stays "
+              "active while SE is held at 1, although shift captures SI and not D. Counted apart, hold "
+              f"misses on D inputs number {', '.join(shares[:-1])}{' and ' if len(shares) > 1 else ''}{shares[-1]}. "
+              "These are paths that shift never makes, and the shift paths proper are timed in the next "
+              "section.", ""]
 
     if top:
         lines += ["The worst flat paths of each mode, at the corner where the mode is worst, are these. A "
