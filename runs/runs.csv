@@ -60,3 +60,6 @@ release_1.0,str_lane,signoff,25.3,0,3.5,,0,,368e8c9,clean-clone make signoff; SI
 release_1.0,amethyst_str,signoff,6.5,0,6.5,,0,,368e8c9,clean-clone make signoff (4 h 44 min); SIGNOFF PASS 29 checks; flat timing PASS (+2.6 ps at SS); clock tree FAIL (skew 130.9 ps SS; SRAM lead 38.7 ps FF); power ratio 24.3% FAIL; figures equal to top_route_7
 release_1.0,str_lane,signoff,25.3,0,3.5,,0,,368e8c9,release run (--release) on the release build: SIGNOFF PASS; 27 checks pass; lock not applicable (no lock folder beside that clone)
 release_1.0,amethyst_str,signoff,6.5,0,6.5,,0,,368e8c9,release run (--release) on the release build: SIGNOFF PASS; 29 checks pass; lock not applicable (no lock folder beside that clone)
+lane_place_1,str_lane,place,97.4,0,-7.6,,,6508,df964d0,baseline of the FIFO read-select attempt; lane power at placement 3.920 mW idle and 21.700 mW full (18.1%)
+lane_place_2,str_lane,place,20.5,0,-7.5,,,6475,e825ad6,FIFO one-hot read select with AND-OR (branch idle-power-next); 3.240 mW idle and 20.900 mW full (15.5%); not routed
+top_place_3,amethyst_str,place,0.9,0,25.8,,,58212,9bc0052,raw input register merged into the delay line's input register (branch idle-power-next) with lane_place_2 lanes; idle 30.15 of 110.65 mW (27.3%) against 32.55 of 113.45 mW (28.7%) for release_1.0's placed top with lane_place_1 lanes; not routed

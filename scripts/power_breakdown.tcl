@@ -98,6 +98,59 @@ proc correlator_group {name} {
   return other
 }
 
+# The data path that runs while a search window is open, by stage, summed over the four lanes:
+# the FIFO's parts, the raw input registers, the delay line's sides, and the top's cells outside
+# every unit by kind. A clock cell is placed by its own name or, failing that, its input net.
+proc stage_group {name net master kind} {
+  set text "$name $net"
+  if {[regexp {^u_lane\d/} $name]} {
+    if {[string first u_fifo/capture $text] >= 0} {
+      return "fifo capture register"
+    }
+    if {[string first u_fifo/g_word $text] >= 0} {
+      return "fifo word registers and gates"
+    }
+    if {[string first u_fifo/raw_data $text] >= 0} {
+      return "fifo output register"
+    }
+    if {[string first u_fifo $text] >= 0} {
+      return [expr {$kind eq "clock" ? "fifo clock buffers" : "fifo read mux, pointers, buffers"}]
+    }
+    if {[string first adc_clk $text] >= 0} {
+      return "converter clock tree"
+    }
+    return ""
+  }
+  if {[regexp {g_raw} $text]} {
+    return [expr {$kind eq "clock" ? "raw input clock" : "raw input registers"}]
+  }
+  if {[string first u_delay_line $text] >= 0} {
+    if {$kind eq "clock"} {
+      return "delay line clock"
+    }
+    if {[regexp {write_(data|address|enable)} $name]} {
+      return "delay line write registers"
+    }
+    if {[regexp {read_(address|enable)|output_data} $name]} {
+      return "delay line read registers"
+    }
+    return "delay line buffers, other"
+  }
+  if {[regexp {^u_|reset_sync} $name]} {
+    return ""
+  }
+  if {$kind eq "clock"} {
+    return ""
+  }
+  if {[regexp {^BUF} $master]} {
+    return "top other: buffers"
+  }
+  if {[regexp {^(INV|HB)} $master]} {
+    return "top other: inverters, delay cells"
+  }
+  return "top other: logic"
+}
+
 proc input_net {cell} {
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
     set net [get_nets -quiet -of_objects $pin]
@@ -112,6 +165,7 @@ proc input_net {cell} {
 # cells are taken, so that a netlist with hierarchy is read as well as a flat one.
 set rows {}
 set groups {}
+set stages {}
 foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
@@ -121,6 +175,10 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
   set local $name
   regexp {^u_lane\d/(.*)$} $name -> local
   set kind [expr {[string match ICG* $master] || [regexp $clock_name $local] ? "clock" : "logic"}]
+  set stage [stage_group $name [expr {$kind eq "clock" ? [input_net $cell] : ""}] $master $kind]
+  if {$stage ne ""} {
+    dict set stages $cell $stage
+  }
   if {[regexp {^(u_lane\d)/} $name -> lane]} {
     set part [lane_part $local]
     if {$kind eq "clock" && $part eq "other"} {
@@ -173,6 +231,13 @@ foreach run {full idle} {
       set class_power($key) 0.0
     }
     set class_power($key) [expr {$class_power($key) + $power}]
+    if {[dict exists $stages $cell]} {
+      set key $run|[dict get $stages $cell]
+      if {![info exists stage_power($key)]} {
+        set stage_power($key) 0.0
+      }
+      set stage_power($key) [expr {$stage_power($key) + $power}]
+    }
     if {[dict exists $groups $cell]} {
       set key $run,[dict get $groups $cell]
       if {![info exists group_power($key)]} {
@@ -231,6 +296,28 @@ foreach group {history popcount lane_peak total_peak squelch other {logic cells}
     lappend values [expr {[info exists group_power($run,$group)] ? $group_power($run,$group) : 0.0}]
   }
   puts [format "  %-22s %9.3f %9s %9.3f" $group [lindex $values 0] "" [lindex $values 1]]
+}
+
+puts ""
+puts "data path by stage (lanes summed)"
+set stage_names {
+  {converter clock tree} {fifo capture register} {fifo word registers and gates} {fifo clock buffers}
+  {fifo read mux, pointers, buffers} {fifo output register} {raw input registers} {raw input clock}
+  {delay line write registers} {delay line read registers} {delay line clock} {delay line buffers, other}
+  {top other: buffers} {top other: inverters, delay cells} {top other: logic}
+}
+foreach stage $stage_names {
+  set values {}
+  foreach run {idle full} {
+    lappend values [expr {[info exists stage_power($run|$stage)] ? $stage_power($run|$stage) : 0.0}]
+  }
+  puts [format "  %-34s %9.3f %9.3f" $stage {*}$values]
+}
+foreach key [array names stage_power] {
+  set stage [string range $key [expr {[string first | $key] + 1}] end]
+  if {[lsearch -exact $stage_names $stage] < 0} {
+    fail "stage $stage has no row"
+  }
 }
 
 # The classes must add up to the tool's own total of the standard cells.

@@ -1,4 +1,6 @@
 // Idle activity: converters running with noise, search windows open one after another, no burst
+// With +quiet no descriptor is given, so no search window opens: the specification's other idle
+// state, traced over the same clocks.
 module power_idle_tb;
 
   localparam real PERIOD      = 0.96;
@@ -83,6 +85,7 @@ module power_idle_tb;
   int    clock_count = 0;
   int    release_count;
   int    base = 0;
+  int    windows;
   string trace_file;
   always @(posedge core_clk) begin
     clock_count <= clock_count + 1;
@@ -99,8 +102,9 @@ module power_idle_tb;
     release_count = clock_count;
     repeat (300) @(posedge core_clk);
 
+    windows = $test$plusargs("quiet") ? 0 : WINDOWS;
     base = clock_count + FIRST_LEAD;
-    for (int i = 0; i < WINDOWS; i++) begin
+    for (int i = 0; i < windows; i++) begin
       @(negedge core_clk);
       desc_data  = {8'(8'h40 + i), 8'((base - release_count + i * SPACING) / 16)};
       desc_valid = 1'b1;
@@ -114,7 +118,8 @@ module power_idle_tb;
   end
 
   // trace while the search runs
-  // The windows overlap, so the search runs without a break from the first arrival on.
+  // The windows overlap, so the search runs without a break from the first arrival on. Without
+  // windows the same clocks are traced.
   always @(posedge core_clk) begin
     if (core_rst_n && base > 0 && clock_count == base) begin
       $dumpfile(trace_file);

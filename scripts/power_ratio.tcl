@@ -70,15 +70,18 @@ lappend sources $config
 
 # activity runs
 # full: the bench's sustained workload from its first burst word; idle: search windows open
-# back to back over converter noise, with no burst. A gate-level build of the lanes takes ten
-# minutes or more, so a binary newer than all its sources is reused.
+# back to back over converter noise, with no burst, the worst case between bursts, which the
+# target judges; quiet: the same noise with no descriptor pending, so no window opens, which is
+# reported beside it. A gate-level build of the lanes takes ten minutes or more, so a binary
+# newer than all its sources is reused, and the two idle runs share one.
 set runs {
   full {power_full_tb {tb/amethyst_str_tb.sv scripts/power_full_tb.sv} {+test=workload} power_full_tb/bench/dut}
   idle {power_idle_tb {scripts/power_idle_tb.sv} {} power_idle_tb/dut}
+  quiet {power_idle_tb {scripts/power_idle_tb.sv} {+quiet} power_idle_tb/dut}
 }
 dict for {run settings} $runs {
   lassign $settings harness files plusargs scope
-  set build $out/$run
+  set build $out/$harness
   set binary $build/V$harness
   set stale [expr {![file exists $binary]}]
   foreach file [concat $sources $files] {
@@ -115,7 +118,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$top_design.func.sdc
 set lane_scope [expr {$top_level ? "" : "/u_lane0"}]
 set power {}
-foreach run {full idle} {
+foreach run {full idle quiet} {
   annotate $out/$run.saif [lindex [dict get $runs $run] 3]$lane_scope [dict get $trace_start $run]
   report_activity_annotation
   report_power -format json > $out/$run.json
@@ -133,6 +136,7 @@ if {[dict get $power full] <= 0} {
   fail "no full-load power"
 }
 set ratio [expr {100.0 * [dict get $power idle] / [dict get $power full]}]
+puts [format "FIGURE quiet_full_power_ratio_pct %.1f" [expr {100.0 * [dict get $power quiet] / [dict get $power full]}]]
 puts [format "FIGURE idle_full_power_ratio_pct %.1f" $ratio]
 if {$ratio > 20.0} {
   fail [format "idle power is %.1f%% of full-load power, over 20%%" $ratio]

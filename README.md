@@ -46,7 +46,7 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | forwarded clocks flat, from the top pin (SS) | skew 80 ps, insertion 350 ps | 20.0 ps, 199.2 ps | clock_tree.tcl on lane_route_4 and top_route_7 | met |
 | SRAM clocks ahead of their input registers (R14) | 60 ps at FF | 38.7 ps at FF (69.2 at SS, 49.4 at TT); 67.5 ps at FF in run top_route_8 after the release (its sign-off not completed). The figure of -7.4 ps given before was the spread at a regfile's own clock pins, since the script counted the regfile among its input registers | clock_tree.tcl in release_1.0 and on top_route_8 | missed in the release |
 | flat timing across the hierarchy, SS / TT / FF | 0 | func setup +2.6, +145.2, +217.5 ps; hold func +25.3 / +16.4 / +10.1 ps, scan +25.3 / +16.4 / +10.1 ps (run top_route_1: -133.0, -78.8 and -226.2 ps). The ports' reference register is now chosen over the top's own registers, as in the top's sign-off; flat, the lanes' registers had moved it and given -25.2 ps | flat_timing.tcl in release_1.0 | met |
-| top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; 24.3% (29.0 of 119.5 mW at TT; run top_route_1: 38.0%) | scan_flush.py and power_ratio.tcl in release_1.0 | flush met, power missed |
+| top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; 24.3% with a search window open (29.0 of 119.5 mW at TT; run top_route_1: 38.0%), 16.3% with no descriptor pending (19.5 mW) | scan_flush.py and power_ratio.tcl in release_1.0 (the no-descriptor run by the script of this commit on its databases) | flush met, power missed |
 
 Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up to detailed route), `runs/top_route_6.rst` (runs top_route_6 and top_route_7, the ECO stage on it) and `runs/top_route_8.rst` (the two mended measurements, runs top_route_8 and top_route_9, and the release run); earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
 
@@ -54,7 +54,7 @@ Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`; the correlator waits for signal energy, merged at a7e9ea6, with the bench, mutants and coverage passing), the self-checking testbench (`tb/`), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), and the whole sign-off of both levels: SIGNOFF PASS for `str_lane` (run lane_route_4, also with `--release`) and for `amethyst_str` (run top_route_7). The ECO stage now closes the top's last misses on the routed database: a clock round cuts clock leaves whose sinks see more than 60 ps at SS and sizes the drivers of pins over their transition limit, the functional round repairs setup and hold on the new leaves' parasitics, and the clock tree's non-default rule is taken off the wires that stay, which had left 403 faults in run top_route_5's dropped round (`runs/top_route_6.rst`). Hold is met at every corner in both modes at each level and flat, with hold buffers at 0.73% (lane) and 0.86% (top) of the cell area.
 
-Open, each in `signoff/pending` with its figure, cause and attempts: the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 130.9 ps against 100 ps; the lanes' registers arrive about 55 ps after the top's because the top taps each lane pin for its Liberty view's insertion, 187.7 ps, while the lane's registers sit 231.5 to 257.0 ps after its pin), with the SRAMs' clock lead at FF in the release run (38.7 ps against 60 ps for design review R14; 67.5 ps in run top_route_8 after the release); and the idle power (`power_ratio_top`: 24.3% against 20%, of which the four lane FIFOs take 12.6 mW in run top_route_5's breakdown; no RTL change has been made for it). Scan capture cycles across the converter-to-core domains are not timed by any mode.
+Open, each in `signoff/pending` with its figure, cause and attempts: the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 130.9 ps against 100 ps; the lanes' registers arrive about 55 ps after the top's because the top taps each lane pin for its Liberty view's insertion, 187.7 ps, while the lane's registers sit 231.5 to 257.0 ps after its pin), with the SRAMs' clock lead at FF in the release run (38.7 ps against 60 ps for design review R14; 67.5 ps in run top_route_8 after the release); and the idle power with a search window open (`power_ratio_top`: 24.3% against 20%; 16.3% with no descriptor pending). Three attempts stand for it: the correlator held until the squelch sees energy (adopted), and two changes measured at placement and kept on branch `idle-power-next`, not laid out: a one-hot read select in the lane FIFO and the raw input register merged into the delay line's (28.7% to 27.3% at placement, about 22.7% projected on the routed release; `runs/lane_place_1.rst`). 22 of the 28.9 idle mW is the data path that the specification runs on every word while a window is open, so 20% needs that path to stop on noise, a change of what the delay line stores. Scan capture cycles across the converter-to-core domains are not timed by any mode.
 
 Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (both ran on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files); `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` from run release_1.0 (with the mended SRAM lead), and `doc/hold_closure.rst` by `make hold-report` from run release_1.0.
 
