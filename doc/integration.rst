@@ -251,6 +251,15 @@ Liberty view at SS, TT and FF.
   lane's netlist and SPEF in each instance or over the lane's Liberty views.
 * The lane's Liberty views come from the functional SDC. They carry the lane's own clock insertion
   and no scan-mode arcs, no power and no port drivers.
+* The lane's Liberty views of release 1.0 carry no wire parasitics: the script that wrote them
+  extracted the lane in the same session, and that extraction was not applied to timing. At SS
+  their core_clk insertion is 187.7 ps where the lane's SPEF gives 234.1 ps, and their
+  clock-to-output arcs are 46 to 188 ps short at the largest load of each table (median 108 ps;
+  at FF 22 to 104 ps), by ``scripts/view_compare.py`` between the views of run release_1.0 and
+  the views that the mended script wrote from the same lane database for run top_route_10.
+  Integrate release 1.0 from the lane's netlist and SPEF (as the flat timing does, which met
+  setup and hold on that release) or from views written again by the mended script, which reads
+  the extraction back from SPEF.
 * One SPEF serves every corner, since ASAP7 has one set of extraction rules. Coupling noise,
   electromigration and dynamic drop are not analysed.
 * The netlists leave out taps and fill, which have no logic, so LVS must use the GDS.
