@@ -255,8 +255,9 @@ Liberty view at SS, TT and FF.
   extracted the lane in the same session, and that extraction was not applied to timing. At SS
   their core_clk insertion is 187.7 ps where the lane's SPEF gives 234.1 ps, and their
   clock-to-output arcs are 46 to 188 ps short at the largest load of each table (median 108 ps;
-  at FF 22 to 104 ps), by ``scripts/view_compare.py`` between the views of run release_1.0 and
-  the views that the mended script wrote from the same lane database for run top_route_10.
+  at FF 22 to 104 ps), by ``scripts/view_compare.py`` between the views that release 1.0's script
+  and the mended script write from one lane database (run lane_route_5, the lane of the
+  clean-clone rebuild of commit eb979db, whose views are the mended script's).
   Integrate release 1.0 from the lane's netlist and SPEF (as the flat timing does, which met
   setup and hold on that release) or from views written again by the mended script, which reads
   the extraction back from SPEF.
