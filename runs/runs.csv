@@ -63,3 +63,6 @@ release_1.0,amethyst_str,signoff,6.5,0,6.5,,0,,368e8c9,release run (--release) o
 lane_place_1,str_lane,place,97.4,0,-7.6,,,6508,df964d0,baseline of the FIFO read-select attempt; lane power at placement 3.920 mW idle and 21.700 mW full (18.1%)
 lane_place_2,str_lane,place,20.5,0,-7.5,,,6475,e825ad6,FIFO one-hot read select with AND-OR (branch idle-power-next); 3.240 mW idle and 20.900 mW full (15.5%); not routed
 top_place_3,amethyst_str,place,0.9,0,25.8,,,58212,9bc0052,raw input register merged into the delay line's input register (branch idle-power-next) with lane_place_2 lanes; idle 30.15 of 110.65 mW (27.3%) against 32.55 of 113.45 mW (28.7%) for release_1.0's placed top with lane_place_1 lanes; not routed
+lane_route_5,str_lane,signoff,25.3,0,3.5,,0,6754,eb979db,clean-clone make signoff with the lane views written from read-back SPEF; SIGNOFF PASS 27 checks; every lane target PASS; figures equal to lane_route_4
+top_route_10,amethyst_str,cts,-216.7,,,,,,eb979db,lane views with parasitics (lane insertion 234.1 ps at SS against 187.7); 2 delay buffers at the register tree root (core registers 77.3 ps later; 467.5 ps mean); repair start on 775 endpoints; repair ended +6.8 ps setup and +10.0 ps hold
+top_route_10,amethyst_str,groute,0.44,0,9.06,0,,58821,eb979db,no overflow; setup and hold after the global-route repair

@@ -6,7 +6,7 @@ Amethyst-STR is the burst-mode symbol timing recovery of one upstream port of a 
 
 The routed top of run top_route_7, cells coloured by unit: four lanes in the south row, the nine regfiles and the ONU table in the north strip with the tracker (east), correlator (west), delay line, burst control and descriptor queue around them, and the converter-data port buffers in the rows under the lanes. Global-route congestion of the top: `doc/img/amethyst_str_congestion.png` (run top_route_5's global route, which runs 6 and 7 share); the routed lane by unit and its congestion: `doc/img/str_lane_routed.png` and `doc/img/str_lane_congestion.png` (run lane_route_4). All four are made by `make pictures` from the build's databases.
 
-**Status: release 1.0 is built.** `make signoff` from a clean clone of commit 368e8c9 with an empty build folder (run release_1.0, 4 h 44 min on this machine) rebuilt both levels and gives SIGNOFF PASS on both: `str_lane` with 27 checks and `amethyst_str` with 29. Its figures equal those of runs lane_route_4 and top_route_7 in every figure compared (sign-off setup, hold, cells and power at both levels; the top's flat timing, clock tree, hold-buffer and SLVT shares, scan flush and power ratio; the lane's clock tree, flat timing, scan flush and power ratio), so that build repeats. Two project targets stay open in `signoff/pending`: the core clock's flat skew (with the SRAMs' clock lead, R14, in the release run) and the idle power ratio. After the release, the ECO stage takes delay cells out in front of the SRAMs whose clock lead is short (run top_route_8, commit 14227bc: R14 met at 67.5 ps at FF, flat timing passes); that run's own sign-off was not completed, so it is not part of the release (`runs/top_route_8.rst`).
+**Status: release 1.0 is built.** `make signoff` from a clean clone of commit 368e8c9 with an empty build folder (run release_1.0, 4 h 44 min on this machine) rebuilt both levels and gives SIGNOFF PASS on both: `str_lane` with 27 checks and `amethyst_str` with 29. Its figures equal those of runs lane_route_4 and top_route_7 in every figure compared (sign-off setup, hold, cells and power at both levels; the top's flat timing, clock tree, hold-buffer and SLVT shares, scan flush and power ratio; the lane's clock tree, flat timing, scan flush and power ratio), so that build repeats. Two project targets stay open in `signoff/pending`: the core clock's flat skew (with the SRAMs' clock lead, R14, in the release run) and the idle power ratio. After the release, the ECO stage takes delay cells out in front of the SRAMs whose clock lead is short (run top_route_8, commit 14227bc: R14 met at 67.5 ps at FF, flat timing passes); that run's own sign-off was not completed, so it is not part of the release (`runs/top_route_8.rst`). The lane views of release 1.0 were then found to carry no wire parasitics; the view script is mended at eb979db, and a clean-clone `make signoff` of that commit rebuilt and signed off the lane (run lane_route_5: SIGNOFF PASS, every figure equal to lane_route_4's) and took the top to detailed routing on the mended views (run top_route_10: no overflow, setup +0.44 ps and hold +9.06 ps at global route), where the session's end cut it. The top on main is therefore not yet signed off on the mended views; the signed-off top is release 1.0's (`runs/top_route_10.rst`).
 
 ## Targets and measured results
 
@@ -20,7 +20,7 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | mutants, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane_route_4 sign-off | met |
 | coverage, top, lines and branches | 90% | 96.4%, 95.3% | signoff coverage on a7e9ea6 | met |
 | lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (release_1.0 and lane_route_4); `--release` PASS, 27 checks (release_1.0; 28 on lane_route_4, where the lock check applied) | release_1.0 | met |
-| lane setup slack, SS / TT / FF | 0 | +25.3, +157.2, +213.8 ps | lane_route_4 sign-off | met |
+| lane setup slack, SS / TT / FF | 0 | +25.3, +140.4, +191.6 ps (func; the +157.2 and +213.8 ps given here before at TT and FF were not the sign-off's figures) | lane_route_5 sign-off (SS equal to lane_route_4) | met |
 | lane hold slack, func / scan, worst corner | 0 | +10.4 ps, +3.5 ps (FF) | lane_route_4 sign-off | met |
 | lane static IR drop | 1% | 0.78% VDD, 0.73% VSS | lane_route_4 sign-off | met |
 | lane DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass | lane_route_4 sign-off | met |
@@ -54,7 +54,7 @@ Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`; the correlator waits for signal energy, merged at a7e9ea6, with the bench, mutants and coverage passing), the self-checking testbench (`tb/`), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), and the whole sign-off of both levels: SIGNOFF PASS for `str_lane` (run lane_route_4, also with `--release`) and for `amethyst_str` (run top_route_7). The ECO stage now closes the top's last misses on the routed database: a clock round cuts clock leaves whose sinks see more than 60 ps at SS and sizes the drivers of pins over their transition limit, the functional round repairs setup and hold on the new leaves' parasitics, and the clock tree's non-default rule is taken off the wires that stay, which had left 403 faults in run top_route_5's dropped round (`runs/top_route_6.rst`). Hold is met at every corner in both modes at each level and flat, with hold buffers at 0.73% (lane) and 0.86% (top) of the cell area.
 
-Open, each in `signoff/pending` with its figure, cause and attempts: the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 130.9 ps against 100 ps; the lanes' registers arrive about 55 ps after the top's because the top taps each lane pin for its Liberty view's insertion, 187.7 ps, while the lane's registers sit 231.5 to 257.0 ps after its pin), with the SRAMs' clock lead at FF in the release run (38.7 ps against 60 ps for design review R14; 67.5 ps in run top_route_8 after the release); and the idle power with a search window open (`power_ratio_top`: 24.3% against 20%; 16.3% with no descriptor pending). Three attempts stand for it: the correlator held until the squelch sees energy (adopted), and two changes measured at placement and kept on branch `idle-power-next`, not laid out: a one-hot read select in the lane FIFO and the raw input register merged into the delay line's (28.7% to 27.3% at placement, about 22.7% projected on the routed release; `runs/lane_place_1.rst`). 22 of the 28.9 idle mW is the data path that the specification runs on every word while a window is open, so 20% needs that path to stop on noise, a change of what the delay line stores. Scan capture cycles across the converter-to-core domains are not timed by any mode.
+Open, each in `signoff/pending` with its figure, cause and attempts: the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 130.9 ps against 100 ps; the lanes' registers arrive about 55 ps after the top's because the top taps each lane pin for its Liberty view's insertion, 187.7 ps, while the lane's registers sit 231.5 to 257.0 ps after its pin), with the SRAMs' clock lead at FF in the release run (38.7 ps against 60 ps for design review R14; 67.5 ps in run top_route_8 after the release); and the idle power with a search window open (`power_ratio_top`: 24.3% against 20%; 16.3% with no descriptor pending). Three attempts stand for it: the correlator held until the squelch sees energy (adopted), and two changes measured at placement and kept on branch `idle-power-next`, not laid out: a one-hot read select in the lane FIFO and the raw input register merged into the delay line's (28.7% to 27.3% at placement, about 22.7% projected on the routed release; `runs/lane_place_1.rst`). 22 of the 28.9 idle mW is the data path that the specification runs on every word while a window is open, so 20% needs that path to stop on noise, a change of what the delay line stores. The mended lane views (eb979db) have no routed and signed-off top yet: run top_route_10 reached detailed routing and stopped at the session's end. Scan capture cycles across the converter-to-core domains are not timed by any mode.
 
 Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (both ran on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files); `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` from run release_1.0 (with the mended SRAM lead), and `doc/hold_closure.rst` by `make hold-report` from run release_1.0.
 
@@ -66,6 +66,7 @@ Release 1.0 is commit 368e8c9, built by run release_1.0: `make signoff` from a c
 - Figures: equal to those of runs lane_route_4 and top_route_7 in every figure compared (top setup +6.5 ps, hold +6.5 ps, 72,094 cells, 200.6 mW; lane setup +25.3 ps, hold +3.5 ps; the target figures above), so no figure moved.
 - Closed: every check of the sign-off at both levels; the project targets for hold at every corner in both modes (each level and flat), flat setup across the hierarchy (+2.6 ps at SS), hold-buffer and SLVT shares (0.86% and 12.17% at the top), the forwarded clock trees, the scan flush of 20 chains, and the lane's idle power (17.1%).
 - Open (rows of `signoff/pending`): `clock_tree_core_flat`, core clock skew from the top pin 130.9 ps at SS against 100 ps, and the SRAMs clocked 38.7 ps at FF ahead of their earliest input register against 60 ps (R14); `power_ratio_top`, idle power 24.3% of full load against 20%.
+- Known fault of the 1.0 hand-off: the lane's Liberty views carry no wire parasitics (the extraction in the session that wrote them was not applied to timing). At SS their core_clk insertion is 187.7 ps where the lane's SPEF gives 234.1 ps, and their clock-to-output arcs are 46 to 188 ps short (`doc/integration.rst`, `runs/top_route_10.rst`). The top of 1.0 was placed, routed and signed off with those views; its flat timing, which reads the lane's netlist and SPEF, meets setup and hold. Mended at eb979db: the view script writes the extraction to SPEF and reads it back.
 - After the release, on main: the ECO clock round's SRAM step (run top_route_8) meets R14; its sign-off was started and did not complete (a first try, made in a build folder without the lane's own sign-off report, failed the levels and record checks for that reason), so it waits for the next release's rebuild.
 
 ## Building and testing
