@@ -66,3 +66,5 @@ top_place_3,amethyst_str,place,0.9,0,25.8,,,58212,9bc0052,raw input register mer
 lane_route_5,str_lane,signoff,25.3,0,3.5,,0,6754,eb979db,clean-clone make signoff with the lane views written from read-back SPEF; SIGNOFF PASS 27 checks; every lane target PASS; figures equal to lane_route_4
 top_route_10,amethyst_str,cts,-216.7,,,,,,eb979db,lane views with parasitics (lane insertion 234.1 ps at SS against 187.7); 2 delay buffers at the register tree root (core registers 77.3 ps later; 467.5 ps mean); repair start on 775 endpoints; repair ended +6.8 ps setup and +10.0 ps hold
 top_route_10,amethyst_str,groute,0.44,0,9.06,0,,58821,eb979db,no overflow; setup and hold after the global-route repair
+top_route_10,amethyst_str,route,,,,0,0,,eb979db,detailed route 75 min 52 s on 8 threads and 0 violations; ECO clock round started and cut at the session's end; no sign-off on this build
+top_route_10,amethyst_str,route-clock,,,,,,,eb979db,clock_tree.tcl on the routed database before the ECO: core_clk skew 144.6 ps SS / 115.9 TT / 102.5 FF; insertion 559.4 ps SS; SRAM lead 61.5 ps at FF; forwarded 20.0 ps and 199.2 ps

@@ -68,15 +68,26 @@ the later, real clock-to-output) and ended at +6.8 ps, hold +10.0 ps; the scan r
 10 hold endpoints. Global route: no overflow (19.9% of the routing resources used), setup
 +0.44 ps and hold +9.06 ps after its repair.
 
-Detailed routing started at 22:48 on 8 threads and was still in its optimization iterations
-(434 violations at 70% of a pass, 22 GB) when the session had to end, about 75 minutes in. The
-ECO stage, VT recovery, the final stage, the top's sign-off and its target scripts (flat clock
-tree, flat timing, hold and SLVT shares, scan flush, power) were not run on this build, so the
-run gives no routed figure for the core clock skew, R14 or flat timing, and the mended views
-have no signed-off top yet. The next rebuild of main repeats this run up to here: every stage
-above came out with the same figures as the partial run made on the release build's lane
-database in an earlier session (repair start -216.7 ps on 775 endpoints, global route +0.44
-and +9.06 ps).
+Detailed routing took 75 min 52 s on 8 threads (peak 22.7 GB) and ended with 0 violations and
+no antenna violation. The ECO stage had started its clock round when the session had to end,
+so VT recovery, the final stage, the top's sign-off and its target scripts (flat clock tree,
+flat timing, hold and SLVT shares, scan flush, power) were not run on this build: the run gives
+no signed-off figure, and the mended views have no signed-off top yet. The next rebuild of main
+repeats this run up to here: every stage above came out with the same figures as a first,
+partial try of this run in an earlier session, made on the release build's lane database
+(repair start -216.7 ps on 775 endpoints, global route +0.44 and +9.06 ps, detailed route 0
+violations).
+
+One target script ran on the routed database before the ECO (``6_2_route.odb``, extracted by
+``scripts/extract.tcl``, with lane_route_5's netlist and SPEF in each lane):
+``scripts/clock_tree.tcl`` gives core_clk skew 144.6 ps at SS (registers 414.8 to 559.4 ps),
+115.9 ps at TT and 102.5 ps at FF, insertion 559.4 ps at SS (within 600), forwarded clocks 20.0
+ps and 199.2 ps at SS, and every SRAM at least 61.5 ps ahead of its earliest input register at
+FF (R14 met before the ECO). The same script on release 1.0's final database, after its ECO's
+leaf cuts, gave 130.9 ps; run top_route_5's routed top before leaf cuts gave 150.4 ps. So with
+the lanes on time, what is left of the skew is the spread of the top's own registers under its
+gated branches, which the ECO clock round works on; whether it reaches 100 ps is for the
+routed run to show.
 
 What to watch on the routed top: the 77.3 ps root delay puts the core registers' mean at 467.5
 ps at SS, so the flat insertion (527.1 ps in release 1.0 with the root 0 ps later) may come

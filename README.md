@@ -6,7 +6,7 @@ Amethyst-STR is the burst-mode symbol timing recovery of one upstream port of a 
 
 The routed top of run top_route_7, cells coloured by unit: four lanes in the south row, the nine regfiles and the ONU table in the north strip with the tracker (east), correlator (west), delay line, burst control and descriptor queue around them, and the converter-data port buffers in the rows under the lanes. Global-route congestion of the top: `doc/img/amethyst_str_congestion.png` (run top_route_5's global route, which runs 6 and 7 share); the routed lane by unit and its congestion: `doc/img/str_lane_routed.png` and `doc/img/str_lane_congestion.png` (run lane_route_4). All four are made by `make pictures` from the build's databases.
 
-**Status: release 1.0 is built.** `make signoff` from a clean clone of commit 368e8c9 with an empty build folder (run release_1.0, 4 h 44 min on this machine) rebuilt both levels and gives SIGNOFF PASS on both: `str_lane` with 27 checks and `amethyst_str` with 29. Its figures equal those of runs lane_route_4 and top_route_7 in every figure compared (sign-off setup, hold, cells and power at both levels; the top's flat timing, clock tree, hold-buffer and SLVT shares, scan flush and power ratio; the lane's clock tree, flat timing, scan flush and power ratio), so that build repeats. Two project targets stay open in `signoff/pending`: the core clock's flat skew (with the SRAMs' clock lead, R14, in the release run) and the idle power ratio. After the release, the ECO stage takes delay cells out in front of the SRAMs whose clock lead is short (run top_route_8, commit 14227bc: R14 met at 67.5 ps at FF, flat timing passes); that run's own sign-off was not completed, so it is not part of the release (`runs/top_route_8.rst`). The lane views of release 1.0 were then found to carry no wire parasitics; the view script is mended at eb979db, and a clean-clone `make signoff` of that commit rebuilt and signed off the lane (run lane_route_5: SIGNOFF PASS, every figure equal to lane_route_4's) and took the top to detailed routing on the mended views (run top_route_10: no overflow, setup +0.44 ps and hold +9.06 ps at global route), where the session's end cut it. The top on main is therefore not yet signed off on the mended views; the signed-off top is release 1.0's (`runs/top_route_10.rst`).
+**Status: release 1.0 is built.** `make signoff` from a clean clone of commit 368e8c9 with an empty build folder (run release_1.0, 4 h 44 min on this machine) rebuilt both levels and gives SIGNOFF PASS on both: `str_lane` with 27 checks and `amethyst_str` with 29. Its figures equal those of runs lane_route_4 and top_route_7 in every figure compared (sign-off setup, hold, cells and power at both levels; the top's flat timing, clock tree, hold-buffer and SLVT shares, scan flush and power ratio; the lane's clock tree, flat timing, scan flush and power ratio), so that build repeats. Two project targets stay open in `signoff/pending`: the core clock's flat skew (with the SRAMs' clock lead, R14, in the release run) and the idle power ratio. After the release, the ECO stage takes delay cells out in front of the SRAMs whose clock lead is short (run top_route_8, commit 14227bc: R14 met at 67.5 ps at FF, flat timing passes); that run's own sign-off was not completed, so it is not part of the release (`runs/top_route_8.rst`). The lane views of release 1.0 were then found to carry no wire parasitics; the view script is mended at eb979db, and a clean-clone `make signoff` of that commit rebuilt and signed off the lane (run lane_route_5: SIGNOFF PASS, every figure equal to lane_route_4's) and routed the top on the mended views (run top_route_10: no overflow, setup +0.44 ps and hold +9.06 ps at global route, 0 violations after detailed route; before its ECO, core_clk skew 144.6 ps at SS with insertion 559.4 ps and every SRAM at least 61.5 ps ahead at FF, so with the lanes on time the rest of the skew is the top's own gated branches); its ECO stage had started when the session had to end, so it has no sign-off. The top on main is therefore not yet signed off on the mended views; the signed-off top is release 1.0's (`runs/top_route_10.rst`).
 
 ## Targets and measured results
 
@@ -54,7 +54,7 @@ Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`; the correlator waits for signal energy, merged at a7e9ea6, with the bench, mutants and coverage passing), the self-checking testbench (`tb/`), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), and the whole sign-off of both levels: SIGNOFF PASS for `str_lane` (run lane_route_4, also with `--release`) and for `amethyst_str` (run top_route_7). The ECO stage now closes the top's last misses on the routed database: a clock round cuts clock leaves whose sinks see more than 60 ps at SS and sizes the drivers of pins over their transition limit, the functional round repairs setup and hold on the new leaves' parasitics, and the clock tree's non-default rule is taken off the wires that stay, which had left 403 faults in run top_route_5's dropped round (`runs/top_route_6.rst`). Hold is met at every corner in both modes at each level and flat, with hold buffers at 0.73% (lane) and 0.86% (top) of the cell area.
 
-Open, each in `signoff/pending` with its figure, cause and attempts: the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 130.9 ps against 100 ps; the lanes' registers arrive about 55 ps after the top's because the top taps each lane pin for its Liberty view's insertion, 187.7 ps, while the lane's registers sit 231.5 to 257.0 ps after its pin), with the SRAMs' clock lead at FF in the release run (38.7 ps against 60 ps for design review R14; 67.5 ps in run top_route_8 after the release); and the idle power with a search window open (`power_ratio_top`: 24.3% against 20%; 16.3% with no descriptor pending). Three attempts stand for it: the correlator held until the squelch sees energy (adopted), and two changes measured at placement and kept on branch `idle-power-next`, not laid out: a one-hot read select in the lane FIFO and the raw input register merged into the delay line's (28.7% to 27.3% at placement, about 22.7% projected on the routed release; `runs/lane_place_1.rst`). 22 of the 28.9 idle mW is the data path that the specification runs on every word while a window is open, so 20% needs that path to stop on noise, a change of what the delay line stores. The mended lane views (eb979db) have no routed and signed-off top yet: run top_route_10 reached detailed routing and stopped at the session's end. Scan capture cycles across the converter-to-core domains are not timed by any mode.
+Open, each in `signoff/pending` with its figure, cause and attempts: the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 130.9 ps against 100 ps; the lanes' registers arrive about 55 ps after the top's because the top taps each lane pin for its Liberty view's insertion, 187.7 ps, while the lane's registers sit 231.5 to 257.0 ps after its pin), with the SRAMs' clock lead at FF in the release run (38.7 ps against 60 ps for design review R14; 67.5 ps in run top_route_8 after the release); and the idle power with a search window open (`power_ratio_top`: 24.3% against 20%; 16.3% with no descriptor pending). Three attempts stand for it: the correlator held until the squelch sees energy (adopted), and two changes measured at placement and kept on branch `idle-power-next`, not laid out: a one-hot read select in the lane FIFO and the raw input register merged into the delay line's (28.7% to 27.3% at placement, about 22.7% projected on the routed release; `runs/lane_place_1.rst`). 22 of the 28.9 idle mW is the data path that the specification runs on every word while a window is open, so 20% needs that path to stop on noise, a change of what the delay line stores. The mended lane views (eb979db) have no routed and signed-off top yet: run top_route_10 was routed with 0 violations and stopped in its ECO stage at the session's end. Scan capture cycles across the converter-to-core domains are not timed by any mode.
 
 Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (both ran on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files); `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` from run release_1.0 (with the mended SRAM lead), and `doc/hold_closure.rst` by `make hold-report` from run release_1.0.
 
