@@ -124,7 +124,8 @@ module str_burst_ctl (
   logic               in_window;
   logic               window_passed;
   logic               start_reached;
-  logic [11:0]        take_offset;
+  logic [11:0]        take_lead;
+  logic signed [12:0] take_offset;
 
   assign offset_signed = $signed(offset);
   assign half_width    = $signed({5'b0, win_half});
@@ -133,8 +134,10 @@ module str_burst_ctl (
   assign window_passed = offset_signed > half_width;
   assign start_reached = offset_signed >= start_offset;
 
-  // offset of the next clock, 12-bit wrap, for a descriptor taken now
-  assign take_offset = tstamp + 12'd1 - RESULT_LATENCY - {head_data[7:0], 4'b0000};
+  // 16A less tstamp of the take as a 12-bit signed difference (16A from 2048 clocks before the
+  // take to 2047 after it), then the offset of the next clock's correlator result in 13 bits
+  assign take_lead   = {head_data[7:0], 4'b0000} - tstamp;
+  assign take_offset = 13'sd1 - $signed({1'b0, RESULT_LATENCY}) - $signed({take_lead[11], take_lead});
 
   // search decisions
   logic any_unaligned;
@@ -157,7 +160,8 @@ module str_burst_ctl (
   assign flushed    = flush_count == FLUSH_CLOCKS;
   assign candidate  = flushed && in_window && peak_value >= corr_thr;
   assign later_wins = peak_value > best_value;
-  assign end_now    = (quiet && word_count >= 21'(min_len) + 21'd5) || word_count == length_limit;
+  // at or past the limit, so a limit lowered below the running count ends the burst at once
+  assign end_now    = (quiet && word_count >= 21'(min_len) + 21'd5) || word_count >= length_limit;
   assign deciding   = state == SEARCH && armed;
 
   // The decision comes a clock after the start word's first squelch sum when the earlier word
@@ -206,7 +210,7 @@ module str_burst_ctl (
         IDLE: begin
           if (pop) begin
             onu    <= head_data[15:8];
-            offset <= {take_offset[11], take_offset};
+            offset <= take_offset;
             state  <= WAIT;
           end
         end

@@ -284,7 +284,9 @@ def search(stream, descriptors, regs=None, lane_states=None, lane_events=()):
     free = 0
     for onu, centre, ready in descriptors:
         take = max(free, ready)
-        if window_offset(take + 1 - RESULT_LATENCY, centre) > regs.win_half:
+        # 16A less the take's tstamp as a 12-bit signed difference, latency applied after it
+        centre = take + window_offset(centre, take)
+        if take + 1 - RESULT_LATENCY - centre > regs.win_half:
             results.append(None)
             free = take + 2
             continue
