@@ -171,7 +171,7 @@ offered again, and a ring frame is dropped.
        32 clocks after that. The next burst measures the lane's skew and is not forwarded.
    * - ``core_rst_n``
      - 16 core clocks
-     - ``desc_ready`` rises with the release. Every register is back at its reset value, so the
+     - ``desc_ready`` rises one core clock after the release. Every register is back at its reset value, so the
        configuration must be written again, and the lanes are restarted as after a converter
        reset.
 

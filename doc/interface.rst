@@ -75,12 +75,14 @@ Descriptors
      - expected arrival A of the burst's start word, in units of 16 core clocks of the timestamp
 
 The timestamp ``tstamp`` is a free-running count of core clocks, cleared by the core reset, of
-which the low 12 bits are kept. A raw word is tagged with the value of ``tstamp`` in the clock in
+which the low 12 bits are kept. It reads 0 in the clock after the 3rd core edge after
+``core_rst_n`` rises and advances from the 4th. A raw word is tagged with the value of ``tstamp`` in the clock in
 which it is in the top's raw input register, one clock after it was on the lane's ``raw_data``
 pins. The burst is searched for in the
-words with tags from 16A - H to 16A + H, where H is ``WIN_HALF``. The comparison uses the low
-12 bits of the tags as a signed difference, so a descriptor may come at most 128 arrival units
-(2048 clocks) ahead of its burst and at most 2048 clocks after it.
+words with tags from 16A - H to 16A + H, where H is ``WIN_HALF``. Burst control takes 16A less
+``tstamp`` as a 12-bit signed difference in the clock in which it takes the descriptor from the
+queue, the clock after the handshake when the queue was empty. A descriptor may therefore come at
+most 2048 clocks ahead of its burst and at most 2047 clocks after it.
 
 Top ports
 ---------
@@ -435,8 +437,9 @@ response with ``resp`` set, the request's ``write`` bit, its own node number, th
 register value. A read returns the register's value and a write returns the value read back after
 the write, so writes are answered as reads are. The response goes out in the first ring clock after
 the acknowledge in which the node has no frame byte to forward, and its three bytes leave in
-consecutive clocks. On an idle ring a lane node sends its response header 7 ring clocks after the
-request's header entered it (8 when the acknowledge misses a ring edge).
+consecutive clocks. On an idle ring a node sends its response header 7 ring clocks after the
+request's header entered it (8 when the acknowledge misses a ring edge, and a ``TBL_CMD`` write
+waits for its table access).
 
 Only one access may be open on the whole ring. The master sends its next request only after the
 response to the previous one has come back on ``ring_out``, or after its own timeout.
@@ -513,12 +516,12 @@ returns 0. Counters wrap at 256.
      - ``BURST_COUNT``
      - r
      - 0x00
-     - forwarded bursts
+     - forwarded bursts, showing the new count from cycle w1 + 12 of the burst
    * - 0x13
      - ``ALIGN_COUNT``
      - r
      - 0x00
-     - alignment bursts
+     - alignment bursts, showing the new count from cycle w1 + 12 of the burst
    * - 0x14
      - ``MISS_COUNT``
      - r
@@ -807,8 +810,9 @@ later and is never dropped, and a waiting ring access only ends later.
      - outcome
    * - write-back
      - ``burst_close`` sampled at edge C captures D >> 14, the encoded c and the burst's ONU, when the
-       burst had ``burst_active`` high for at least ``MIN_BURST`` clocks between ``burst_load`` and
-       the close cycle, so a false detection writes nothing. The write happens at C + 1, ahead of any
+       burst had ``burst_active`` high for at least ``MIN_BURST`` clocks after the ``burst_load``
+       clock and before the close clock (L - F + 2 clocks for words F to L), so a false detection
+       writes nothing. The write happens at C + 1, ahead of any
        other request.
    * - lookup
      - ``lookup_req`` with ``lookup_onu`` sampled at edge Q is served at Q + 1, or at Q + 2 when a
@@ -831,15 +835,17 @@ Full descriptor queue
 The queue holds four descriptors. A descriptor is taken in a clock in which ``desc_valid`` and
 ``desc_ready`` are both high. ``desc_ready`` is low while the queue is full, and the sender holds
 its descriptor until there is room. Burst control takes the oldest descriptor when it has no
-descriptor and no burst on the raw side.
+descriptor and no burst on the raw side. A descriptor that burst control takes in cycle X leaves
+the queue at the edge that ends X, so a full queue raises ``desc_ready`` in X + 1.
 
 Descriptor during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``desc_ready`` is the AND of a registered not-full flag and the output of the core reset
-synchronizer, which falls as soon as ``core_rst_n`` falls. A descriptor offered in the clock in
-which a core reset starts, during the reset, or before the synchronizer has released, three core
-clocks after ``core_rst_n`` rises, is not taken. The queue is empty after the reset, and the sender
+synchronizer, which falls as soon as ``core_rst_n`` falls. The flag leaves its reset value one
+clock after the release, so ``desc_ready`` first rises at the 4th core edge after ``core_rst_n``
+rises. A descriptor offered in the clock in which a core reset starts, during the reset, or before
+the synchronizer has released, three core clocks after ``core_rst_n`` rises, is not taken. The queue is empty after the reset, and the sender
 must offer the descriptor again. A descriptor taken while a lane is stopped or unaligned is served
 normally. The detected burst is an alignment burst while any lane is unaligned, and stopped lanes do
 not block forwarding.

@@ -876,13 +876,12 @@ Search window
 
 A descriptor gives the ONU ID and the expected arrival A in units of 16 clocks. With the window
 half-width H (register ``WIN_HALF``), the candidate start words are those with tags in
-[16A - H, 16A + H]. The comparison uses the low 12 bits of the tags as a signed difference, so a
-descriptor may come at most 2048 clocks (128 arrival units) ahead of its burst and may be at most
-2048 clocks late.
+[16A - H, 16A + H]. How far ahead of its burst or after it a descriptor may come is given in
+Amethyst-STR interfaces, Descriptors.
 
 The correlator and the raw path are clocked only while they are needed. They start in the clock C0
-in which ``tstamp`` reaches 16A - H - 16, or two clocks after the descriptor is taken if that is
-later. Their history and pipeline then still hold an earlier window, so a start word is a
+in which ``tstamp`` reaches 16A - H - 16, or two clocks after burst control takes the descriptor
+from the queue if that is later. Their history and pipeline then still hold an earlier window, so a start word is a
 candidate only if its tag is at least C0 + 3. The words it is correlated with, and the two words
 before it that the lane peaks use, are then all new. In normal use the 16-clock lead covers this.
 
@@ -951,8 +950,9 @@ Each lane is in one of three states.
      - a measured lane peak reaches ``LANE_THR``
      - the measured value
 
-A burst detected while any lane is unaligned is an alignment burst. It measures the skew of every
-unaligned lane and is not forwarded. It gets no lookup, no ``burst_load`` and no gate, and the mask
+A burst detected while any lane is unaligned is an alignment burst. The lane states of cycle
+w1 + 10, in which the start is decided, class the burst. It measures the skew of every unaligned
+lane and is not forwarded. It gets no lookup, no ``burst_load`` and no gate, and the mask
 of every lane stays 0 for all its words. A lane whose peak stays below ``LANE_THR`` remains
 unaligned, and the next burst is again an alignment burst. Aligned lanes keep their skew, and
 stopped lanes do not block forwarding. The new ``lane_skew`` is driven from cycle F + 12, so the
@@ -972,14 +972,16 @@ V(g). The squelch sum covers four words::
 The burst ends at the first word Z with Z >= F + ``MIN_LEN`` + 5 and S(Z) < 32 ``SQ_THR``. If no
 such word comes first, the maximum length ends it at Z = F + 16 (``MAX_LEN`` + 1) + 1. The last
 word of the burst is L = Z - 2, so a burst has at least ``MIN_LEN`` + 4 and at most
-16 (``MAX_LEN`` + 1) words. The squelch has a clock gate of its own. It opens with the correlator
+16 (``MAX_LEN`` + 1) words. A ``MAX_LEN`` lowered during a burst below the words it already has
+ends the burst in the first clock in which the new value applies. The squelch has a clock gate of its own. It opens with the correlator
 and stays open until the burst has ended, while the correlator stops once the lane peaks are
 measured.
 
 The end is known in cycle L + 6. The next descriptor is taken from cycle L + 10 on, so a search
 never overlaps a burst on the raw side. After a forwarded burst it is also not taken before cycle
 F + 64, when the burst's first word has reached the lanes. An alignment burst ends in the same way.
-After a miss, the next descriptor is taken in cycle 16A + H + 11.
+After a miss, the next descriptor is taken in cycle 16A + H + 11, or two clocks after the take,
+when that cycle has passed.
 
 Burst control timing
 ^^^^^^^^^^^^^^^^^^^^
@@ -1157,7 +1159,7 @@ An iteration runs the Kalman update of the block with a single 32 x 19 multiplie
 iterative reciprocal. Step s (0 to 15) of iteration n is registered at edge L + 16 n + s + 1, where
 L is the edge that samples ``burst_load``. A product is started at one step (partial products
 registered) and taken at the next. Every multiply is exact, and the shifts below are on 32-bit
-values.
+values, except ``m1 << k`` and ``m2 << k`` in step 3, which keep every bit.
 
 .. list-table:: Steps of a gain iteration
    :header-rows: 1
@@ -1213,7 +1215,7 @@ At step 0 of the next iteration, edge L + 16 n + 17, the loop's gain registers l
     gain_k2_ted = product >> 14         (21 bits, signed, product = K2 * ted_gain)
 
 Gain pair n therefore takes effect at edge L + 16 n + 17, and the first update that uses it is at
-L + 16 n + 19. Until edge L + 17 the gains are 0. Per clock, the phase gain is K1 / 16 of the
+L + 16 n + 20. Until edge L + 17 the gains are 0. Per clock, the phase gain is K1 / 16 of the
 block gain and the drift gain is K2 / 16.
 
 K2 saturates at about +-4 on purpose. Early in a burst the optimal block drift gain reaches about
