@@ -17,18 +17,26 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # held at 1 there, it reaches the clock gates' SE, and OpenSTA then passes only the gates'
 # falling arc, so no register behind a gate gets a rising edge and no shift path into one is
 # timed. The gates' SE and enable pins stay free, so both edges pass and they keep their checks.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-# A synchronizer stage's AO22 scan mux takes D on A1 with A2 at scan_en's inverse, and the
-# chain on B1 with B2 at scan_en.
-set scan_muxes [get_cells -hierarchical *_scan_mux]
-set_case_analysis 1 [get_pins -of_objects $scan_muxes -filter "lib_pin_name == B2"]
-set_case_analysis 0 [get_pins -of_objects $scan_muxes -filter "lib_pin_name == A2"]
-# Shift captures SI only. The SDFH's next state is SE ? SI : D with SE held at 1 above, and D
-# has no other load in the cell, but its Liberty keeps an unconditional setup and hold arc on D
-# beside those conditioned on !SE, which would time functional paths that shift never
-# captures. SI, the lockup latches, the synchronizers and the scan ports stay timed.
-set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+# The synthesized netlist has no scan flop or mux yet, and then nothing is held.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]
+set scan_muxes [get_cells -quiet -hierarchical *_scan_mux]
+
+if {[llength $scan_flops]} {
+  # shift selected at every scan flop
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  # Shift captures SI only. The SDFH's next state is SE ? SI : D with SE held at 1 above, and D
+  # has no other load in the cell, but its Liberty keeps an unconditional setup and hold arc on
+  # D beside those conditioned on !SE, which would time functional paths that shift never
+  # captures. SI, the lockup latches, the synchronizers and the scan ports stay timed.
+  set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}
+
+if {[llength $scan_muxes]} {
+  # A synchronizer stage's AO22 scan mux takes D on A1 with A2 at scan_en's inverse, and the
+  # chain on B1 with B2 at scan_en.
+  set_case_analysis 1 [get_pins -of_objects $scan_muxes -filter "lib_pin_name == B2"]
+  set_case_analysis 0 [get_pins -of_objects $scan_muxes -filter "lib_pin_name == A2"]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk adc*_clk ring_clk}]
