@@ -48,6 +48,7 @@ $(STAMPS)/%.md5: % FORCE
 	+@$(if $(dry_run),[ -e $< ] || exit 0;) sum=$$(md5sum < $< | cut -c 1-32); [ -e $@ ] || { mkdir -p $(@D); echo $$sum > $@; touch -r $< $@; }; [ "$$(< $@)" = $$sum ] || echo $$sum > $@
 
 .PHONY: synth-lane place-lane lane-views synth-top place-top ci-flow early floorplan-check floorplan-check-top
+.PHONY: scan-d-proof
 .PHONY: ci ci-signoff-lane ci-signoff-top ci-coverage signoff signoff-lane signoff-top handoff
 
 synth-lane: $(LANE_NETLIST)
@@ -118,6 +119,20 @@ floorplan-check: $(LANE)/4_1_global.odb
 floorplan-check-top: $(TOP)/4_place.odb
 	DESIGN=amethyst_str CHECK_DB=$(TOP)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# The scan SDCs false-path D of every SDFH flop in shift. The SEQ files that flow/libraries.tcl
+# reads, in every Vt at SS, TT and FF, must show that D is never captured with SE at 1, and the
+# bad case must fail with the output recorded beside it.
+SCAN_D_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(ORFS)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+SCAN_D_CASE := tests/cases/scan_d_proof
+
+scan-d-proof:
+	python3 scripts/scan_d_proof.py $(SCAN_D_LIBS)
+	mkdir -p build
+	if python3 scripts/scan_d_proof.py $(SCAN_D_CASE)/bad.lib $(SCAN_D_CASE)/no_scan.lib > build/scan_d_proof_bad.txt; then \
+	  echo "scan-d-proof: the bad case passed"; exit 1; \
+	fi
+	grep -v '^#' $(SCAN_D_CASE)/expected.txt | diff - build/scan_d_proof_bad.txt
+
 # CI
 # Every part runs, and the target fails at the end if any failed. Each part is a make of its own,
 # since make -n runs a line that calls make, and would otherwise start the sign-off runs.
@@ -129,6 +144,7 @@ ci:
 	$(MAKE) ci-flow || status=1; \
 	$(MAKE) early || status=1; \
 	$(MAKE) floorplan-check || status=1; \
+	$(MAKE) scan-d-proof || status=1; \
 	exit $$status
 
 ci-signoff-lane:

@@ -1321,6 +1321,8 @@ RTL freeze
 
 The RTL is frozen at commit 678acb8, whose last changes (the one-hot operand select of the
 Riccati datapath and the per-multiplier innovation registers) came from the top's first
-placement. The back-end runs of both levels start from this RTL. From here on an RTL
-change needs a reason from a report, a review finding or a failing test, and its commit names
-that reason.
+placement. From here on an RTL change needs a reason from a report, a review finding or a
+failing test, and its commit names that reason. Two such changes followed: the correlator waits
+for signal energy before it correlates (a7e9ea6, for the idle power), and burst control takes a
+descriptor's offset as a 12-bit difference against the take's own tag and ends a burst once its
+count is at or past the length limit (74ab78c, each with a bench case that failed before it).
