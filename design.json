@@ -46,7 +46,8 @@
             "seconds": 10,
             "plusargs": ["+test=workload", "+test=phases", "+test=ppm", "+test=reset_core", "+test=reset_adc",
                          "+test=reset_ring", "+test=reset_all +seed=1", "+test=reset_all +seed=2",
-                         "+test=back_to_back", "+test=close_windows", "+test=replay", "+test=ring"]},
+                         "+test=back_to_back,desc_lead,max_len_cut", "+test=close_windows", "+test=replay",
+                         "+test=ring"]},
   "spec": "doc/plan.rst",
   "model": "model/amethyst",
   "macros": ["fakeregfile_64x64", "fakeram7_256x32", "str_lane"],

@@ -8,6 +8,7 @@ module amethyst_str_tb;
   localparam int MAX_BURSTS = 128;
   localparam int MAX_RESETS = 32;
   localparam int MAX_RING   = 128;
+  localparam int MAX_PARTS  = 4;
 
   // Bench estimates of the pipeline in core clocks. A converter word reaches the top's raw input
   // register about RAW_LATENCY clocks after the bench drives it, and the first output word of a
@@ -39,12 +40,19 @@ module amethyst_str_tb;
   // sent in the first ring clock that the node can take.
   localparam int RING_SETTLE = 2;
 
+  // The top's register takes a ring write at the 5th core edge after the ring edge at which the
+  // top's node takes the request's last byte (three synchronizer stages and the strobe). Burst
+  // control must use a new MAX_LEN in the first or second clock after that edge, and a burst that
+  // it ends there shows its last word CUT_TO_OUTPUT clocks later.
+  localparam int WRITE_EDGES   = 5;
+  localparam int CUT_TO_OUTPUT = 68;
+
   localparam int RING_TIMEOUT = 200;
   localparam int DRAIN_CLOCKS = 400;
+  localparam int PART_CLOCKS  = 5000;
 
   // run options
   string test_name;
-  string case_dir;
   real   period_ns;
   int    seed;
 
@@ -138,13 +146,25 @@ module amethyst_str_tb;
   logic [7:0] ring_data    [MAX_RING];
   logic [7:0] ring_expect  [MAX_RING];
   logic       ring_check   [MAX_RING];
+  bit         desc_exact   [MAX_BURSTS];
+  int         desc_lead    [MAX_BURSTS];
+  int         cut_access   [MAX_BURSTS];
   bit         case_ready = 1'b0;
+
+  // A run takes one case or several in a row, part p from word part_word[p] of the joined streams.
+  int    part_total = 0;
+  string part_dir   [MAX_PARTS];
+  int    part_word  [MAX_PARTS + 1];
+  int    part_burst [MAX_PARTS + 1];
+  int    part_reset [MAX_PARTS + 1];
+  int    part_ring  [MAX_PARTS + 1];
 
   // run state
   longint cycle              = 0;
   bit     checking           = 1'b0;
   bit     stream_go          = 1'b0;
   longint stream_start_cycle = 0;
+  int     stream_part        = 0;
   longint tstamp_zero_cycle  = 0;
   bit     core_in_reset      = 1'b1;
   bit     ring_in_reset      = 1'b1;
@@ -155,6 +175,7 @@ module amethyst_str_tb;
   longint held_from  [LANES];
   longint held_until [LANES];
   longint burst_output_cycle [MAX_BURSTS];
+  longint ring_taken_cycle   [MAX_RING];
 
   // results
   longint symbols_counted         = 0;
@@ -184,8 +205,24 @@ module amethyst_str_tb;
     return real'(next_random() % 1000) / 1000.0;
   endfunction
 
-  // case file
-  task automatic read_case();
+  // case names of the run, separated by commas
+  task automatic split_cases();
+    int first;
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (part_total == MAX_PARTS) begin
+          fail("too many cases in one run");
+        end
+        part_dir[part_total] = {"tests/cases/", test_name.substr(first, i - 1), "/"};
+        part_total++;
+        first = i + 1;
+      end
+    end
+  endtask
+
+  // case file, its words, bursts, resets and ring accesses placed after those of earlier cases
+  task automatic read_case(input int part);
     int         fd;
     string      line;
     string      key;
@@ -196,26 +233,41 @@ module amethyst_str_tb;
     int         c;
     int         d;
     int         e;
+    int         words;
+    int         word_base;
+    int         burst_base;
+    int         ring_base;
     logic [7:0] hex_a;
     logic [7:0] hex_b;
     logic [7:0] hex_c;
 
-    for (int l = 0; l < LANES; l++) begin
-      phase_ps[l]     = 0;
-      stream_delay[l] = 0;
-    end
-    for (int i = 0; i < MAX_BURSTS; i++) begin
-      burst_start[i]        = -1;
-      burst_seen[i]         = 1'b0;
-      burst_output_cycle[i] = -1;
+    if (part == 0) begin
       for (int l = 0; l < LANES; l++) begin
-        burst_count[i][l] = -1;
+        phase_ps[l]     = 0;
+        stream_delay[l] = 0;
+      end
+      for (int i = 0; i < MAX_BURSTS; i++) begin
+        burst_start[i]        = -1;
+        burst_seen[i]         = 1'b0;
+        burst_output_cycle[i] = -1;
+        desc_exact[i]         = 1'b0;
+        cut_access[i]         = -1;
+        for (int l = 0; l < LANES; l++) begin
+          burst_count[i][l] = -1;
+        end
+      end
+      for (int i = 0; i < MAX_RING; i++) begin
+        ring_taken_cycle[i] = -1;
       end
     end
+    words      = 0;
+    word_base  = case_words;
+    burst_base = burst_total;
+    ring_base  = ring_total;
 
-    fd = $fopen({case_dir, "case.txt"}, "r");
+    fd = $fopen({part_dir[part], "case.txt"}, "r");
     if (fd == 0) begin
-      fail({"cannot open ", case_dir, "case.txt"});
+      fail({"cannot open ", part_dir[part], "case.txt"});
     end
     while ($fgets(line, fd) != 0) begin
       items = $sscanf(line, "%s", key);
@@ -223,15 +275,19 @@ module amethyst_str_tb;
         continue;
       end
       if (key == "words") begin
-        items = $sscanf(line, "%s %d", key, case_words);
-      end else if (key == "phase") begin
+        items = $sscanf(line, "%s %d", key, words);
+      end else if (key == "phase" || key == "delay") begin
         items = $sscanf(line, "%s %d %d", key, a, b);
-        phase_ps[a] = b;
-      end else if (key == "delay") begin
-        items = $sscanf(line, "%s %d %d", key, a, b);
-        stream_delay[a] = b;
+        if (part == 0 && key == "phase") begin
+          phase_ps[a] = b;
+        end else if (part == 0) begin
+          stream_delay[a] = b;
+        end else if ((key == "phase" ? phase_ps[a] : stream_delay[a]) != b) begin
+          fail({"the cases of one run must share their lane phases and delays: ", part_dir[part]});
+        end
       end else if (key == "burst") begin
         items = $sscanf(line, "%s %d %d %d %d %d", key, a, b, c, d, e);
+        a += burst_base;
         if (a < 0 || a >= MAX_BURSTS) begin
           fail("burst index out of range in case.txt");
         end
@@ -242,13 +298,13 @@ module amethyst_str_tb;
       end else if (key == "reset") begin
         items = $sscanf(line, "%s %s %d %d %d", key, word, a, b, c);
         reset_kind[reset_total]   = word;
-        reset_word[reset_total]   = a;
-        reset_burst[reset_total]  = (items == 5) ? b : -1;
+        reset_word[reset_total]   = word_base + a;
+        reset_burst[reset_total]  = (items == 5) ? burst_base + b : -1;
         reset_clocks[reset_total] = (items == 5) ? c : 0;
         reset_total++;
       end else if (key == "ring") begin
         items = $sscanf(line, "%s %d %d %s %h %h %h", key, a, b, word, hex_a, hex_b, hex_c);
-        ring_word[ring_total]   = a;
+        ring_word[ring_total]   = word_base + a;
         ring_node[ring_total]   = b;
         ring_write[ring_total]  = (word == "w");
         ring_check[ring_total]  = (word != "rx");
@@ -256,11 +312,22 @@ module amethyst_str_tb;
         ring_data[ring_total]   = hex_b;
         ring_expect[ring_total] = (items == 7) ? hex_c : hex_b;
         ring_total++;
+      end else if (key == "lead") begin
+        items = $sscanf(line, "%s %d %d", key, a, b);
+        desc_exact[burst_base + a] = 1'b1;
+        desc_lead[burst_base + a]  = b;
+      end else if (key == "cut") begin
+        items = $sscanf(line, "%s %d %d", key, a, b);
+        cut_access[burst_base + a] = ring_base + b;
       end
     end
     $fclose(fd);
 
-    if (case_words <= 0 || case_words > MAX_WORDS) begin
+    case_words             = word_base + words;
+    part_word[part + 1]    = case_words;
+    part_reset[part + 1]   = reset_total;
+    part_ring[part + 1]    = ring_total;
+    if (words <= 0 || case_words > MAX_WORDS) begin
       fail("case.txt gives no usable word count");
     end
   endtask
@@ -268,20 +335,23 @@ module amethyst_str_tb;
   // descriptors
   logic [31:0] desc_lines [MAX_BURSTS];
 
-  task automatic read_descriptors();
+  task automatic read_descriptors(input int part);
     int offset;
+    int first;
     for (int i = 0; i < MAX_BURSTS; i++) begin
       desc_lines[i] = '1;
     end
-    $readmemh({case_dir, "desc.hex"}, desc_lines);
-    while (burst_total < MAX_BURSTS && desc_lines[burst_total] != '1) begin
-      burst_onu[burst_total]   = desc_lines[burst_total][31:24];
-      burst_start[burst_total] = int'(desc_lines[burst_total][23:0]);
+    $readmemh({part_dir[part], "desc.hex"}, desc_lines);
+    first = burst_total;
+    while (burst_total < MAX_BURSTS && desc_lines[burst_total - first] != '1) begin
+      burst_onu[burst_total]   = desc_lines[burst_total - first][31:24];
+      burst_start[burst_total] = part_word[part] + int'(desc_lines[burst_total - first][23:0]);
       if (burst_count[burst_total][0] < 0) begin
         fail($sformatf("case.txt gives no word count for burst %0d", burst_total));
       end
       burst_total++;
     end
+    part_burst[part + 1] = burst_total;
     for (int l = 0; l < LANES; l++) begin
       offset = 0;
       for (int i = 0; i < burst_total; i++) begin
@@ -290,6 +360,11 @@ module amethyst_str_tb;
       end
     end
   endtask
+
+  // descriptors are sent up to the end of the running case
+  function automatic int part_end_burst();
+    return part_burst[stream_part + 1];
+  endfunction
 
   // timing estimates in bench cycles
   function automatic longint raw_cycle(input int word_index);
@@ -316,6 +391,13 @@ module amethyst_str_tb;
     longint tag;
     tag = raw_cycle(word_index) - tstamp_zero_cycle;
     return 8'((tag + 8) >>> 4);
+  endfunction
+
+  // tstamp of the handshake of a descriptor offered at an exact lead, 16A less that lead
+  function automatic longint handshake_tstamp(input int burst);
+    longint tag;
+    tag = raw_cycle(burst_start[burst]) - tstamp_zero_cycle;
+    return 16 * ((tag + 8) >>> 4) - longint'(desc_lead[burst]);
   endfunction
 
   function automatic bit burst_hit(input int burst, output longint first_assert);
@@ -377,10 +459,12 @@ module amethyst_str_tb;
         expected[i] = '1;
       end
       wait (case_ready);
-      $readmemh($sformatf("%sadc%0d.hex", case_dir, l), words, 0, case_words - 1);
-      $readmemh($sformatf("%sexpect%0d.hex", case_dir, l), expected);
-      while (expected_total < MAX_EXPECT && expected[expected_total][119:117] == 3'b000) begin
-        expected_total++;
+      for (int p = 0; p < part_total; p++) begin
+        $readmemh($sformatf("%sadc%0d.hex", part_dir[p], l), words, part_word[p], part_word[p + 1] - 1);
+        $readmemh($sformatf("%sexpect%0d.hex", part_dir[p], l), expected, expected_total);
+        while (expected_total < MAX_EXPECT && expected[expected_total][119:117] == 3'b000) begin
+          expected_total++;
+        end
       end
     end
 
@@ -388,17 +472,33 @@ module amethyst_str_tb;
     logic [WORD_BITS-1:0] word_out   = '0;
     int                   word_index = -1;
     int                   delay_left = 0;
+    int                   lane_part  = 0;
 
     always @(posedge adc_clk[l]) begin
+      int index;
+      int delay;
       if (stream_go) begin
-        if (delay_left < stream_delay[l]) begin
-          delay_left <= delay_left + 1;
-        end else if (word_index + 1 < case_words) begin
-          word_out   <= words[word_index + 1];
-          word_index <= word_index + 1;
+        index = word_index;
+        delay = delay_left;
+
+        // the next case of the run starts with the lane's delay again
+        if (lane_part != stream_part) begin
+          lane_part <= stream_part;
+          index = part_word[stream_part] - 1;
+          delay = 0;
+        end
+
+        if (delay < stream_delay[l]) begin
+          delay_left <= delay + 1;
+          word_index <= index;
+        end else if (index + 1 < part_word[stream_part + 1]) begin
+          word_out   <= words[index + 1];
+          word_index <= index + 1;
+          delay_left <= delay;
         end else begin
           word_out   <= '0;
-          word_index <= case_words;
+          word_index <= part_word[stream_part + 1];
+          delay_left <= delay;
         end
       end
     end
@@ -415,6 +515,18 @@ module amethyst_str_tb;
 
     function automatic bit mask_legal(input logic [12:0] mask);
       return mask == 13'h07FF || mask == 13'h0FFF || mask == 13'h1FFF;
+    endfunction
+
+    // Words of a burst that a ring write of MAX_LEN cuts, when the new value first applies in the
+    // second clock after the write, or -1 while the write has not reached the top's node. One
+    // word fewer is also right.
+    function automatic int cut_words(input int burst);
+      longint taken;
+      taken = ring_taken_cycle[cut_access[burst]];
+      if (taken < 0) begin
+        return -1;
+      end
+      return int'(taken + WRITE_EDGES + 1 + CUT_TO_OUTPUT - burst_output_cycle[burst] + 1);
     endfunction
 
     function automatic logic [103:0] valid_symbols(input logic [103:0] data, input logic [12:0] mask);
@@ -490,6 +602,11 @@ module amethyst_str_tb;
           fail($sformatf("lane %0d: mask nonzero after the %0d words of burst %0d", l,
                          burst_count[run_burst][l], run_burst));
         end
+        if (cut_access[run_burst] >= 0 && cut_words(run_burst) >= 0 && run_length >= cut_words(run_burst)
+            && !run_hit) begin
+          fail($sformatf("lane %0d: burst %0d runs on past its MAX_LEN cut after %0d words", l, run_burst,
+                         cut_words(run_burst)));
+        end
         if (!loose) begin
           want = expected[burst_offset[run_burst][l] + run_length];
           if (mask != want[116:104] || valid_symbols(data, mask) != valid_symbols(want[103:0], mask)) begin
@@ -506,7 +623,15 @@ module amethyst_str_tb;
         run_length++;
       end else if (checking && in_run) begin
         run_hit = burst_hit(run_burst, run_hit_cycle);
-        if (!run_hit && run_length != burst_count[run_burst][l]) begin
+        if (cut_access[run_burst] >= 0 && !run_hit) begin
+          if (cut_words(run_burst) < 0) begin
+            fail($sformatf("lane %0d: burst %0d ended after %0d words, before its MAX_LEN write", l,
+                           run_burst, run_length));
+          end else if (run_length < cut_words(run_burst) - 1 || run_length > cut_words(run_burst)) begin
+            fail($sformatf("lane %0d: burst %0d ended after %0d words, expected %0d or %0d at its MAX_LEN cut",
+                           l, run_burst, run_length, cut_words(run_burst) - 1, cut_words(run_burst)));
+          end
+        end else if (!run_hit && run_length != burst_count[run_burst][l]) begin
           fail($sformatf("lane %0d: burst %0d ended after %0d words, expected %0d", l, run_burst,
                          run_length, burst_count[run_burst][l]));
         end
@@ -574,9 +699,13 @@ module amethyst_str_tb;
   bit     desc_rewind       = 1'b0;
   longint desc_rewind_cycle = 0;
 
+  // A descriptor with an exact lead goes on the port so that its handshake falls in the clock in
+  // which tstamp is 16A less that lead, and it must be taken there.
   always @(posedge core_clk) begin
     longint ahead;
+    longint now;
     int     next;
+    now = cycle - tstamp_zero_cycle;
 
     if (checking && !core_rst_n && desc_ready) begin
       fail("desc_ready is high while core_rst_n is low");
@@ -585,21 +714,32 @@ module amethyst_str_tb;
     if (desc_valid && desc_ready) begin
       desc_next  <= desc_next + 1;
       desc_valid <= 1'b0;
+    end else if (desc_valid && desc_exact[desc_next]) begin
+      fail($sformatf("descriptor %0d was not taken in the clock of its lead (tstamp %0d)", desc_next,
+                     now));
     end else if (desc_rewind) begin
       // Descriptors taken before a core reset are gone with the queue, so every burst that starts
       // after the reset gets its descriptor again, timed by the new tstamp.
       next = 0;
-      while (next < burst_total && raw_cycle(burst_start[next]) < desc_rewind_cycle) begin
+      while (next < part_end_burst() && raw_cycle(burst_start[next]) < desc_rewind_cycle) begin
         next++;
       end
       desc_next   <= next;
       desc_rewind <= 1'b0;
-      if (desc_valid && next < burst_total) begin
+      if (desc_valid && next < part_end_burst()) begin
         desc_data <= {burst_onu[next], arrival(burst_start[next])};
       end else begin
         desc_valid <= 1'b0;
       end
-    end else if (stream_go && !desc_valid && desc_next < burst_total) begin
+    end else if (stream_go && !desc_valid && desc_next < part_end_burst() && desc_exact[desc_next]) begin
+      if (now + 1 == handshake_tstamp(desc_next)) begin
+        desc_valid <= 1'b1;
+        desc_data  <= {burst_onu[desc_next], arrival(burst_start[desc_next])};
+      end else if (now + 1 > handshake_tstamp(desc_next)) begin
+        fail($sformatf("descriptor %0d is due at tstamp %0d, which has passed", desc_next,
+                       handshake_tstamp(desc_next)));
+      end
+    end else if (stream_go && !desc_valid && desc_next < part_end_burst()) begin
       ahead = raw_cycle(burst_start[desc_next]) - cycle;
       if (ahead <= DESC_LEAD || desc_force && ahead <= DESC_LEAD_MAX) begin
         desc_valid <= 1'b1;
@@ -641,8 +781,10 @@ module amethyst_str_tb;
   bit ring_abort = 1'b0;
 
   // One access: the request frame, then the response frame. A ring reset abandons the access.
+  // An access of the case's ring program notes the clock in which the top's node takes its last byte.
   task automatic ring_access(input int node, input logic write, input logic [7:0] addr,
-                             input logic [7:0] data, output logic [7:0] answer, output bit done);
+                             input logic [7:0] data, output logic [7:0] answer, output bit done,
+                             input int program_index = -1);
     logic [7:0] request [3];
     int         waited;
     request[0] = {1'b0, write, 3'b000, 3'(node)};
@@ -664,6 +806,9 @@ module amethyst_str_tb;
       ring_in_data  = request[i];
     end
     @(posedge ring_clk);
+    if (program_index >= 0 && !ring_abort) begin
+      ring_taken_cycle[program_index] = cycle;
+    end
     #1.0;
     ring_in_valid = 1'b0;
     ring_in_data  = '0;
@@ -689,14 +834,15 @@ module amethyst_str_tb;
 
   // An access lost to a ring reset is repeated once the reset is over.
   task automatic ring_checked(input int node, input logic write, input logic [7:0] addr,
-                              input logic [7:0] data, input logic [7:0] expect_data, input bit check);
+                              input logic [7:0] data, input logic [7:0] expect_data, input bit check,
+                              input int program_index = -1);
     logic [7:0] answer;
     bit         done;
     done = 1'b0;
     while (!done) begin
       wait (!ring_busy && !ring_in_reset);
       ring_busy = 1'b1;
-      ring_access(node, write, addr, data, answer, done);
+      ring_access(node, write, addr, data, answer, done, program_index);
       ring_busy = 1'b0;
     end
     if (check && answer != expect_data) begin
@@ -706,7 +852,7 @@ module amethyst_str_tb;
   endtask
 
   // ring accesses of the case
-  bit ring_program_done = 1'b0;
+  int ring_finished = 0;
 
   initial begin
     wait (stream_go);
@@ -714,9 +860,10 @@ module amethyst_str_tb;
       while (g_lane[0].word_index < ring_word[i]) begin
         @(posedge core_clk);
       end
-      ring_checked(ring_node[i], ring_write[i], ring_addr[i], ring_data[i], ring_expect[i], ring_check[i]);
+      ring_checked(ring_node[i], ring_write[i], ring_addr[i], ring_data[i], ring_expect[i], ring_check[i],
+                   i);
+      ring_finished++;
     end
-    ring_program_done = 1'b1;
   end
 
   // reset releases at a random point of the clock cycle
@@ -743,16 +890,16 @@ module amethyst_str_tb;
   task automatic start_core_reset(input int e);
     longint ahead;
     #(0.1 * period_ns);
-    ahead = (desc_next < burst_total) ? raw_cycle(burst_start[desc_next]) - cycle : 0;
-    if (!desc_valid && desc_next > 0 && (desc_next >= burst_total || ahead > DESC_LEAD_MAX)) begin
+    ahead = (desc_next < part_end_burst()) ? raw_cycle(burst_start[desc_next]) - cycle : 0;
+    if (!desc_valid && desc_next > 0 && (desc_next >= part_end_burst() || ahead > DESC_LEAD_MAX)) begin
       desc_next = desc_next - 1;
     end
     desc_force = 1'b1;
     forever begin
       @(posedge core_clk);
       #(0.1 * period_ns);
-      ahead = (desc_next < burst_total) ? raw_cycle(burst_start[desc_next]) - cycle : 0;
-      if (desc_valid || desc_next >= burst_total || ahead > DESC_LEAD_MAX) begin
+      ahead = (desc_next < part_end_burst()) ? raw_cycle(burst_start[desc_next]) - cycle : 0;
+      if (desc_valid || desc_next >= part_end_burst() || ahead > DESC_LEAD_MAX) begin
         break;
       end
     end
@@ -977,7 +1124,7 @@ module amethyst_str_tb;
   endtask
 
   // reset schedule of the case
-  bit resets_program_done = 1'b0;
+  int resets_finished = 0;
 
   initial begin
     for (int l = 0; l < LANES; l++) begin
@@ -1007,26 +1154,19 @@ module amethyst_str_tb;
         "all":   all_reset_event(e);
         default: fail({"unknown reset kind ", reset_kind[e]});
       endcase
+      resets_finished++;
     end
-    resets_program_done = 1'b1;
   end
 
   // watchdog
   initial begin
     wait (case_ready);
-    #(real'(case_words + 20000) * period_ns);
+    #(real'(case_words + 20000 + PART_CLOCKS * (part_total - 1)) * period_ns);
     fail("watchdog: the run did not finish");
   end
 
-  // power-on reset of every domain
-  // This stays out of the main sequence, whose long body Verilator splits into functions, and a
-  // fork-join split that way loses its join.
-  bit power_on_done = 1'b0;
-
-  initial begin
-    wait (case_ready);
-    repeat (8) @(posedge core_clk);
-    checking = 1'b1;
+  // release of every domain after a power-on reset
+  task automatic release_all();
     repeat (RING_RESET_CLOCKS + 1) @(posedge ring_clk);
     fork
       release_core();
@@ -1038,7 +1178,38 @@ module amethyst_str_tb;
     join
     core_in_reset = 1'b0;
     ring_in_reset = 1'b0;
+  endtask
+
+  // power-on reset of every domain
+  // This stays out of the main sequence, whose long body Verilator splits into functions, and a
+  // fork-join split that way loses its join.
+  bit power_on_done = 1'b0;
+
+  initial begin
+    wait (case_ready);
+    repeat (8) @(posedge core_clk);
+    checking = 1'b1;
+    release_all();
     power_on_done = 1'b1;
+  end
+
+  // Between the cases of a run every domain is reset again as at power-on.
+  bit restart_request = 1'b0;
+
+  initial begin
+    forever begin
+      wait (restart_request);
+      core_rst_n              = 1'b0;
+      adc_rst_n               = '0;
+      ring_rst_n              = 1'b0;
+      core_in_reset           = 1'b1;
+      ring_in_reset           = 1'b1;
+      core_reset_started      = cycle;
+      bursts_seen_since_reset = 0;
+      repeat (8) @(posedge core_clk);
+      release_all();
+      restart_request = 1'b0;
+    end
   end
 
   // main sequence
@@ -1056,25 +1227,40 @@ module amethyst_str_tb;
     if (random_state == 0) begin
       random_state = 1;
     end
-    case_dir = {"tests/cases/", test_name, "/"};
-    read_case();
-    read_descriptors();
+    split_cases();
+    for (int p = 0; p < part_total; p++) begin
+      read_case(p);
+      read_descriptors(p);
+    end
     case_ready = 1'b1;
     wait (power_on_done);
 
-    // converter streams
-    repeat (8) @(posedge core_clk);
-    stream_start_cycle = cycle;
-    stream_go          = 1'b1;
+    for (int p = 0; p < part_total; p++) begin
+      if (p > 0) begin
+        restart_request = 1'b1;
+        wait (!restart_request);
+      end
 
-    // run to the end of the streams
-    while (g_lane[0].word_index < case_words || !resets_program_done || !ring_program_done) begin
-      @(posedge core_clk);
+      // converter streams
+      repeat (8) @(posedge core_clk);
+      stream_start_cycle = cycle - part_word[p];
+      stream_part        = p;
+      stream_go          = 1'b1;
+
+      // run to the end of the case's streams
+      while (g_lane[0].word_index < part_word[p + 1] || resets_finished < part_reset[p + 1]
+             || ring_finished < part_ring[p + 1]) begin
+        @(posedge core_clk);
+      end
+      repeat (DRAIN_CLOCKS) @(posedge core_clk);
+
+      // forwarded bursts since the last core reset
+      ring_checked(0, 1'b0, 8'h12, 8'h00, 8'(bursts_seen_since_reset), 1'b1);
+      if (p + 1 < part_total && desc_next < part_burst[p + 1]) begin
+        fail($sformatf("only %0d of %0d descriptors were sent by the end of %s", desc_next,
+                       part_burst[p + 1], part_dir[p]));
+      end
     end
-    repeat (DRAIN_CLOCKS) @(posedge core_clk);
-
-    // forwarded bursts since the last core reset
-    ring_checked(0, 1'b0, 8'h12, 8'h00, 8'(bursts_seen_since_reset), 1'b1);
 
     g_lane[0].finish_check();
     g_lane[1].finish_check();

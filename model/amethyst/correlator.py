@@ -18,6 +18,10 @@ TAKE_AFTER_HEAD = 64
 TAKE_AFTER_MISS = 11
 SKEW_APPLIED = 12
 
+# Burst control compares the word count and the squelch sum of word z in cycle z + 4, where the
+# end at Z = L + 2 is known.
+END_DECIDED = 4
+
 # The correlator of a search runs from the second word before the first one whose magnitude sum
 # reaches 8 SQ_THR, the squelch threshold's share of one word, and a word before that has no peak.
 ENERGY_PER_THRESHOLD = 8
@@ -56,6 +60,15 @@ class Registers:
     sq_thr: int = 0x20
     min_len: int = 0x08
     max_len: int = 0x0FFF
+    # MAX_LEN written during a run, as (cycle, value) with the cycle from which burst control uses it
+    max_len_writes: tuple = ()
+
+    def max_len_at(self, cycle):
+        value = self.max_len
+        for when, written in sorted(self.max_len_writes, key=lambda write: write[0]):
+            if when <= cycle:
+                value = written
+        return value
 
 
 def unpack_words(words):
@@ -239,16 +252,18 @@ def measured_skew(difference):
 
 
 def burst_end(squelch, first_word, regs):
-    """End word Z and last word L of a burst that starts with word F."""
+    """End word Z and last word L of a burst that starts with word F.
+
+    The length limit of each word is the one that burst control uses when it decides on that word,
+    so a MAX_LEN lowered below the words already run ends the burst at once.
+    """
     _, s = squelch
-    limit = first_word + 16 * (regs.max_len + 1) + 1
     earliest = first_word + regs.min_len + 5
     threshold = 32 * regs.sq_thr
-    for z in range(earliest, min(limit, len(s))):
-        if s[z] < threshold:
+    for z in range(first_word + 6, len(s)):
+        limit = first_word + 16 * (regs.max_len_at(z + END_DECIDED) + 1) + 1
+        if z >= limit or z >= earliest and s[z] < threshold:
             return z, z - 2
-    if limit < len(s):
-        return limit, limit - 2
     return None
 
 
@@ -265,15 +280,16 @@ def replay_events(first_word, last_word):
     }
 
 
-def search(stream, descriptors, regs=None, lane_states=None, lane_events=()):
+def search(stream, descriptors, regs=None, lane_states=None, lane_events=(), takes=None):
     """Run the burst search over a fixed raw stream.
 
     descriptors: list of (onu, centre, ready) where centre is the unwrapped tag 16 * A and ready is
     the first cycle in which the descriptor is in the queue. lane_states: 'stopped', 'unaligned' or
     'aligned' per lane, updated in place by alignment bursts. lane_events: (clock, lane, state)
     changes of the lane states from outside, such as a converter reset or a lane start, applied
-    before a decision made in a later clock. Returns a list of Detection, or None entries for
-    descriptors that were dropped.
+    before a decision made in a later clock. takes, when given, receives the cycle in which each
+    descriptor is taken. Returns a list of Detection, or None entries for descriptors that were
+    dropped.
     """
     regs = regs or Registers()
     lane_states = lane_states if lane_states is not None else ["aligned"] * LANES
@@ -284,6 +300,8 @@ def search(stream, descriptors, regs=None, lane_states=None, lane_events=()):
     free = 0
     for onu, centre, ready in descriptors:
         take = max(free, ready)
+        if takes is not None:
+            takes.append(take)
         # 16A less the take's tstamp as a 12-bit signed difference, latency applied after it
         centre = take + window_offset(centre, take)
         if take + 1 - RESULT_LATENCY - centre > regs.win_half:

@@ -172,8 +172,9 @@ class System:
             stops, starts = self.events[lane]
             lane_events += [(tag, lane, "stopped") for tag in stops if tag > 0]
             lane_events += [(tag, lane, "unaligned") for tag in starts]
+        self.takes = []
         detections = corr.search(raw, [(d.onu, d.centre, d.ready) for d in self.descriptors], self.regs,
-                                 ["stopped"] * LANES, lane_events)
+                                 ["stopped"] * LANES, lane_events, self.takes)
 
         bursts = []
         aligned = [[] for _ in range(LANES)]
