@@ -227,6 +227,39 @@ def structure_rows(figures, level, mode, clocks):
     return rows
 
 
+def shift_sentence(figures, level):
+    """The count of registers without a rising edge in shift, checked against the scan_clk row."""
+    registers = {int(figures.number(level, "scan", corner, "shift:registers")) for corner in CORNERS}
+    unclocked = max(int(figures.number(level, "scan", corner, "shift:registers_without_rising_edge"))
+                    for corner in CORNERS)
+    sinks = {int(figures.number(level, "scan", corner, "scan_clk:port:registers"))
+             + int(figures.names(level, "scan", corner).get("scan_clk:macro_pins", "0")) for corner in CORNERS}
+    if len(registers) != 1 or registers != sinks:
+        fail(f"{level} registers in shift {sorted(registers)} against scan_clk sinks {sorted(sinks)}")
+    if unclocked:
+        fail(f"{unclocked} {level} registers have no rising clock edge under the scan SDC")
+    where = "lane's" if level == "lane" else "flat top's"
+    kind = "registers" if level == "lane" else "register and SRAM clock pins"
+    return (f"Under the scan SDC, {unclocked:,} of the {where} {registers.pop():,} {kind} lack a rising "
+            "clock edge in OpenSTA.")
+
+
+def reference_rows(figures, clocks):
+    rows = []
+    for clock in clocks:
+        pins = [figures.get("flat", "func", corner, f"port_reference:{clock}:pin") for corner in CORNERS]
+        if len(set(pins)) == 1:
+            pin = f"``{pins[0]}``"
+        else:
+            pin = ", ".join(f"{corner}: ``{name}``" for corner, name in zip(CORNERS, pins))
+        row = [f"``{clock}``", pin]
+        for key in ("arrival_ps", "top_mean_ps", "flat_mean_ps"):
+            row.append(" / ".join(f"{figures.number('flat', 'func', corner, f'port_reference:{clock}:{key}'):.1f}"
+                                  for corner in CORNERS))
+        rows.append(row)
+    return rows
+
+
 def insertion_rows(figures, level, mode, clock, prefix, label):
     return [label] + [spread_cell(figures, level, mode, corner, f"{clock}:{prefix}") for corner in CORNERS]
 
@@ -286,10 +319,9 @@ def main():
         "SRAMs are clocked early on purpose. Each cell gives min / mean / max insertion and, in "
         "parentheses, the skew, all in ps.",
         "",
-        "In scan mode OpenSTA takes the clock gates' conditional falling arc once ``scan_en`` holds SE "
-        "at 1, and drops the unconditional rising arc, so the gated registers get no rising edge under "
-        "the scan SDC. The scan figures are therefore taken with the case on ``scan_en`` lifted. The "
-        "rising arc has no condition, so these are the arrivals of shift.",
+        "The scan figures are taken under the scan SDC as the sign-off reads it. It selects shift at the "
+        "scan flops' SE pins and at the reset synchronizers' scan muxes and leaves the clock gates' SE "
+        "and enable pins free, so both edges of ``scan_clk`` pass every gate, as they do in shift.",
         "",
     ]
 
@@ -307,9 +339,7 @@ def main():
                                                  "SRAM clock pins", "tree buffers", "clock gates",
                                                  "registers by gating depth"],
                             rows, [10, 18, 8, 9, 8, 10, 8, 14])
-        unclocked = [figures.number(level, "scan", corner, "scan_clk:no_rising_edge") for corner in CORNERS]
-        lines += [f"Under the scan SDC as it stands, {int(max(unclocked)):,} registers of the "
-                  f"{'lane' if level == 'lane' else 'flat top'} get no rising clock edge in OpenSTA.", ""]
+        lines += [shift_sentence(figures, level), ""]
 
     lines += ["Insertion and skew", "------------------", ""]
     lines += [f"The specification's limits are a skew of {TARGETS['core_clk'][0]:.0f} ps and an insertion of "
@@ -381,6 +411,23 @@ def main():
         lines += list_table(f"SRAM clock pins (runs {top_run} and {lane_run})",
                             ["SRAM", "clock at SS / TT / FF (ps)", "lead at SS / TT / FF (ps)", "R14 at FF"],
                             rows, [40, 22, 22, 16])
+
+        lines += ["Port references", "---------------", ""]
+        lines += ["The top's functional SDC times its core and ring ports against the clock arrival at a "
+                  "reference register, the one nearest the mean arrival over the top's own registers at "
+                  "each corner. The sign-off picks it in the top's own session, where the lanes and SRAMs "
+                  "are macros and so fall outside the mean. Here it is picked the same way, over the same "
+                  "registers and with the OCV derates on, as the flat timing picks it. Its arrival and the "
+                  "means are nominal like the rest of this page, but each register's arrival is taken as the "
+                  "SDC takes it, midway between its earliest and latest rising arrival, so these figures lie "
+                  "below the latest arrivals that the insertion above is made of. The last column gives "
+                  "the mean over every register of the flat top, lanes and SRAM clock pins included, for "
+                  "comparison.", ""]
+        lines += list_table(f"Port references in func (runs {top_run} and {lane_run})",
+                            ["clock", "reference pin", "its arrival at SS / TT / FF (ps)",
+                             "top registers' mean at SS / TT / FF (ps)",
+                             "every register's mean at SS / TT / FF (ps)"],
+                            reference_rows(figures, ("core_clk", "ring_clk")), [10, 36, 18, 18, 18])
 
     lines += ["Scan chains", "-----------", ""]
     lines += ["Chains were traced in the netlists from ``scan_in`` to ``scan_out`` through buffers, "

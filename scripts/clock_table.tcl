@@ -46,26 +46,30 @@ set level $::env(LEVEL)
 set mode $::env(MODE)
 set ::clock_tree_built 1
 read_sdc constraints/$top_design.$mode.sdc
+
+# port reference registers, picked as the top's sign-off picks them, with the derates on
+if {$top_design eq "amethyst_str" && $mode eq "func"} {
+  source [file join [file dirname [info script]] port_reference.tcl]
+  set reference_pins {}
+  foreach clock {core_clk ring_clk} {
+    dict set reference_pins $clock [dict get [port_reference $clock] pin]
+  }
+}
+
 # Tree figures are nominal, as in clock_tree.tcl, so the OCV derates are taken off.
 unset_timing_derate
 set corner $::env(CORNER)
 
-# scan_en in shift
-# With SE held at 1, OpenSTA takes the clock gates' conditional falling arc and drops their
-# unconditional rising one, so every gated register sees no rising edge. We count those
-# registers under the SDC as it stands, then lift the case: the rising arc has no condition, so
-# the arrivals are those of shift.
+# rising edges in shift
+# The scan figures are taken under the scan SDC as it is. Every register must have a rising
+# edge there, or its arrivals below would be missing.
 if {$mode eq "scan"} {
-  set unclocked 0
-  foreach clock [all_clocks] {
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      if {[get_property $pin arrival_max_rise] < -1e20} {
-        incr unclocked
-      }
-    }
+  lassign [registers_without_rising_edge] registers unclocked
+  figure shift:registers $registers
+  figure shift:registers_without_rising_edge [llength $unclocked]
+  if {[llength $unclocked]} {
+    error "[llength $unclocked] of $registers registers have no rising clock edge in shift, first [lindex $unclocked 0]"
   }
-  figure [get_name [lindex [all_clocks] 0]]:no_rising_edge $unclocked
-  unset_case_analysis [get_ports scan_en]
 }
 
 # clock path of a pin, back to its port
@@ -223,6 +227,28 @@ if {$top_design eq "amethyst_str" && $mode eq "func"} {
     set name [get_full_name $sram]
     figure sram:$name:clock_ps [format %.1f [expr {$clock_arrival - [arrival core_clk]}]]
     figure sram:$name:lead_ps [format %.1f [expr {[tcl::mathfunc::min {*}$register_arrivals] - $clock_arrival}]]
+  }
+}
+
+# port references
+# Arrivals and means are taken as at_mean_arrival takes them, midway between early and late, but
+# nominal. The register stays the one picked with the derates on, since the nearest few lie within
+# fractions of a ps of the mean and a nominal pick can name another (seen on the lane).
+if {$top_design eq "amethyst_str" && $mode eq "func"} {
+  dict for {clock pin} $reference_pins {
+    if {$pin eq ""} {
+      error "$clock reaches no top register to take the port reference from"
+    }
+    set reference [port_reference $clock]
+    dict set reference arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    figure port_reference:$clock:pin [get_full_name $pin]
+    foreach key {arrival top_mean flat_mean} {
+      set values [dict values [dict get $reference $key]]
+      if {[llength $values] != 1} {
+        error "$clock $key: [llength $values] corners, not 1"
+      }
+      figure port_reference:$clock:${key}_ps [format %.1f [expr {[lindex $values 0] * 1e12}]]
+    }
   }
 }
 puts DONE

@@ -8,6 +8,9 @@ MODES = ("func", "scan")
 CLASSES = [("converter", "converter inputs"), ("shift", "scan shift paths"),
            ("sram_pins", "SRAM pins"), ("lane_pins", "lane pins"), ("other", "other")]
 HOLD_SHARE_PCT = 8.0
+SDC_READ = {"lane": "the lane's",
+            "top": "the top's, with the lanes' timing views",
+            "flat": "the top's, read flat with the lane's exceptions under each lane"}
 
 
 def read_figures(path):
@@ -82,8 +85,11 @@ def main():
     if top:
         sources.append((top_run, top_db))
     runs, lines = page_start("hold_report", "Hold closure", sources)
+    failing = sum(int(figures.number(f"{level}:{mode}:{corner}:sdc:hold_violations"))
+                  for level, _ in levels for mode in MODES for corner in CORNERS)
     lines += [
-        "Hold is closed at SS, TT and FF in the functional and the scan-shift mode, with the SDCs' 5% OCV "
+        f"Hold is {'closed' if not failing else 'timed'} at SS, TT and FF in the functional and the "
+        "scan-shift mode, with the SDCs' 5% OCV "
         "on cells and nets, a hold uncertainty of 10 ps and a 10% derate on the SRAMs, whose only view is "
         "typical. Each level is timed on its own extracted netlist and SPEF: the lane alone with its own "
         "SDC, and the top alone over the lane's timing views. The flat figures time the top with the lane's "
@@ -103,21 +109,28 @@ def main():
             rows.append([label, mode] + [slack_cell(figures, f"{level}:{mode}:{corner}:sdc") for corner in CORNERS])
     lines += list_table("Hold slack", ["level (run)", "mode", "SS", "TT", "FF"], rows, [28, 9, 21, 21, 21])
 
-    # The lane and flat scan rows time the shift endpoints that flat_timing.tcl chooses, and the
-    # top's row every endpoint, so the D-input misses are counted apart and said where they fall.
-    shares = []
+    lines += ["In scan mode each level is timed under its scan SDC as the sign-off reads it. Shift is held "
+              "at the scan flops' SE pins and at the reset synchronizers' scan muxes, and the clock gates' "
+              "SE and enable pins are left free, so both clock edges pass every gate. The scan flops' D "
+              "inputs are false paths in shift, because their next state is SI while SE is held at 1, "
+              "although the Liberty keeps an unconditional hold arc on D.", ""]
+    rows = []
     for level, label in levels:
-        corner = worst_corner(figures, level, "scan", "sdc")
-        data = int(figures.number(f"{level}:scan:{corner}:sdc:data_pin_violations"))
-        where = "counted in its row" if level == "top" else "outside its row"
-        shares.append(f"{data:,} at {corner} for the {level} ({where})")
-    lines += ["In scan mode the lane and flat rows time the shift endpoints that ``flat_timing.tcl`` "
-              "chooses, and the top's row every endpoint. The Liberty also checks hold at the scan flops' "
-              "D inputs, with an unconditional arc beside the ones conditioned on SE low, which stays "
-              "active while SE is held at 1, although shift captures SI and not D. Counted apart, hold "
-              f"misses on D inputs number {', '.join(shares[:-1])}{' and ' if len(shares) > 1 else ''}{shares[-1]}. "
-              "These are paths that shift never makes, and the shift paths proper are timed in the next "
-              "section.", ""]
+        registers = {int(figures.number(f"{level}:scan:{corner}:registers")) for corner in CORNERS}
+        if len(registers) != 1:
+            fail(f"{level} register count differs between corners: {sorted(registers)}")
+        unclocked = max(int(figures.number(f"{level}:scan:{corner}:registers_without_rising_edge"))
+                        for corner in CORNERS)
+        rows.append([label, SDC_READ[level], f"{registers.pop():,}", f"{unclocked:,}"])
+    lines += list_table("Register clock pins in shift", ["level (run)", "scan SDC as read", "clock pins",
+                                                         "without a rising edge"], rows, [24, 46, 15, 15])
+    missing = [f"{row[3]} of the {row[0]}" for row in rows if row[3] != "0"]
+    lines += ["The pins are those of every register that OpenSTA finds in the scan sessions above (flops, "
+              "latches and SRAMs, clock gates left out), counted at each corner. "
+              + ("Every one of them gets a rising edge, so the scan rows time hold into every register."
+                 if not missing else
+                 f"The scan rows time no hold path into the pins without a rising edge ({', '.join(missing)})."),
+              ""]
 
     if top:
         lines += ["The worst flat paths of each mode, at the corner where the mode is worst, are these. A "
@@ -127,34 +140,6 @@ def main():
             corner = worst_corner(figures, "flat", mode, "sdc")
             lines += list_table(f"Worst flat hold paths, {mode} at {corner}", ["slack (ps)", "endpoint", "start"],
                                 worst_rows(figures, f"flat:{mode}:{corner}:sdc"), [12, 50, 38])
-
-    lines += ["Shift paths into gated registers", "--------------------------------", ""]
-    lines += [
-        "Under the scan SDC, ``scan_en`` holds the SE pin of every clock gate at 1. OpenSTA then takes the "
-        "gate's conditional falling arc from CLK to GCLK and drops its unconditional rising arc, so the "
-        "registers behind a gate get no rising edge and no shift path into them is timed. The scan rows "
-        "above therefore cover the ungated registers only.",
-        "",
-        "To time the rest, the case is moved from ``scan_en`` to the SE pins of the scan flops, which "
-        "selects shift as before and leaves the gates' SE unknown, so both edges pass. ``scan_en`` itself "
-        "is not timed, because it is held through shift. Only the shift endpoints are counted: the scan "
-        "inputs of the flops, the D pins of the lockup latches and reset synchronizers, ``scan_out`` and, "
-        "at the top alone, the lanes' ``scan_in`` pins.",
-        "",
-    ]
-    rows = []
-    for level, label in levels:
-        unclocked = int(figures.number(f"{level}:scan:SS:registers_without_rising_edge"))
-        endpoints = int(figures.number(f"{level}:scan:SS:shift_endpoints"))
-        rows.append([label, f"{unclocked:,}", f"{endpoints:,}"]
-                    + [slack_cell(figures, f"{level}:scan:{corner}:gates_open") for corner in CORNERS])
-    lines += list_table("Shift hold with the gates passing both edges",
-                        ["level (run)", "registers without a rising edge under the SDC", "shift endpoints",
-                         "SS", "TT", "FF"], rows, [20, 18, 12, 16, 16, 16])
-    for level, label in levels:
-        corner = worst_corner(figures, level, "scan", "gates_open")
-        lines += list_table(f"Worst shift paths, {label} at {corner}", ["slack (ps)", "endpoint", "start"],
-                            worst_rows(figures, f"{level}:scan:{corner}:gates_open"), [12, 50, 38])
 
     lines += ["Hold buffers", "------------", ""]
     lines += [

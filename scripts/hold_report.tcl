@@ -231,79 +231,34 @@ if {$level eq "top"} {
 }
 
 # worst hold slack and violating endpoints, with the SDC's derates and uncertainty
-proc hold_figures {prefix {endpoints {}}} {
-  if {[llength $endpoints]} {
-    set path_ends [find_timing_paths -path_delay min -to $endpoints -group_path_count 100000 \
-                     -endpoint_path_count 1 -slack_max -1e-6]
-    set violations [llength $path_ends]
-    set worst [find_timing_paths -path_delay min -to $endpoints -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
-  } else {
-    set violations [sta::endpoint_violation_count min]
-    set worst [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
-  }
-  if {[llength $worst] == 0} {
-    error "no hold path timed in $prefix"
-  }
-  figure $prefix:hold_slack_ps [format %.1f [expr {[[lindex $worst 0] slack] * 1e12}]]
-  figure $prefix:hold_violations $violations
-  set rank 0
-  foreach path_end [lrange $worst 0 4] {
-    incr rank
-    # the first pin after the clock network
-    set start ""
-    foreach pin [lreverse [[$path_end path] pins]] {
-      if {![sta::is_clock $pin]} {
-        set start [get_full_name $pin]
-        break
-      }
-    }
-    set slack [format %.1f [expr {[$path_end slack] * 1e12}]]
-    figure $prefix:worst_$rank "$slack,[get_full_name [$path_end pin]],$start"
-  }
+# The count is taken first. Taken after find_timing_paths, it left those path ends dangling
+# and sta crashed on them.
+set violations [sta::endpoint_violation_count min]
+set worst [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+if {[llength $worst] == 0} {
+  error "no hold path timed in $level $mode at $corner"
 }
-
-# The lane and flat sessions time, in scan mode, the shift endpoints that flat_timing.tcl chose
-# (its $endpoints), so that the figure compared with flat_timing.tcl's covers the same pins; the
-# scan flops' D pins are counted apart below.
-hold_figures sdc [expr {[info exists endpoints] ? $endpoints : {}}]
-
-# functional inputs of the scan flops in shift
-# The Liberty keeps an unconditional hold arc on D beside the ones conditioned on !SE, and it
-# stays active with SE at 1, although shift captures SI. Such violations are counted apart.
-if {$mode eq "scan"} {
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
-  set data_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-  set path_ends [find_timing_paths -path_delay min -to $data_pins -group_path_count 100000 \
-                   -endpoint_path_count 1 -slack_max -1e-6]
-  figure sdc:data_pin_violations [llength $path_ends]
-}
-
-# shift paths with the clock gates passing both edges
-# Under the scan SDC, OpenSTA takes the clock gates' conditional falling arc once scan_en holds
-# SE at 1 and drops the rising one, so no shift path into a gated register is timed. Here the
-# case is moved from scan_en to the flops' SE pins: shift is selected, and the gates' SE is
-# left unknown, so both edges pass. Only the shift endpoints are counted, since the gates'
-# enables then see paths that shift never makes, and scan_en itself is held through shift.
-if {$mode eq "scan"} {
-  set unclocked 0
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin arrival_max_rise] < -1e20} {
-      incr unclocked
+figure sdc:hold_slack_ps [format %.1f [expr {[[lindex $worst 0] slack] * 1e12}]]
+figure sdc:hold_violations $violations
+set rank 0
+foreach path_end [lrange $worst 0 4] {
+  incr rank
+  # the first pin after the clock network
+  set start ""
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {![sta::is_clock $pin]} {
+      set start [get_full_name $pin]
+      break
     }
   }
-  figure registers_without_rising_edge $unclocked
+  set slack [format %.1f [expr {[$path_end slack] * 1e12}]]
+  figure sdc:worst_$rank "$slack,[get_full_name [$path_end pin]],$start"
+}
 
-  set other_elements [get_cells -hierarchical -filter "ref_name =~ DLL* || ref_name =~ DFFASRHQN*" *]
-  set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  set shift_pins [concat [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"] \
-                    [get_pins -of_objects $other_elements -filter "lib_pin_name == D"] [get_ports scan_out*]]
-  if {$level eq "top"} {
-    lappend shift_pins {*}[get_pins u_lane*/scan_in*]
-  }
-  figure shift_endpoints [llength $shift_pins]
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  set_false_path -from [get_ports scan_en]
-  hold_figures gates_open $shift_pins
+# rising edges in shift, under the SDC as read above
+if {$mode eq "scan"} {
+  lassign [registers_without_rising_edge] registers unclocked
+  figure registers $registers
+  figure registers_without_rising_edge [llength $unclocked]
 }
 puts DONE

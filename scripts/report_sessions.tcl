@@ -68,3 +68,25 @@ proc figure {name value} {
   global level mode corner
   puts "FIGURE $level:$mode:$corner:$name $value"
 }
+
+# register clock pins and those of them without a rising clock edge
+# A pin with no arrival computed is an error, so that a count that can't be taken is never 0.
+proc registers_without_rising_edge {} {
+  set registers 0
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    incr registers
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no arrival computed at [get_full_name $pin]"
+    }
+    if {$arrival < -1e20} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {$registers == 0} {
+    error "no register clock pins found"
+  }
+  return [list $registers $unclocked]
+}
