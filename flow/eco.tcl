@@ -195,7 +195,10 @@ if {$mode eq "clock" ? ([dict size $split_nets] == 0 && $slew_misses == 0 && [ll
                       : (($mode eq "scan" || $setup_slack >= 0) && $hold_slack >= 0)} {
   puts "eco: nothing to repair in $mode"
   if {$mode ne "scan"} {
+    # file copy keeps the start's date, which would leave the result older than the start's
+    # stamp, so that make ran the stage again
     file copy -force $start $result
+    file mtime $result [clock seconds]
   }
   exit
 }
@@ -568,6 +571,7 @@ if {!$routed} {
   puts "eco: the $mode round is not applied"
   if {$mode ne "scan"} {
     file copy -force $start $result
+    file mtime $result [clock seconds]
   }
   exit
 }

@@ -37,7 +37,11 @@ if {$mode eq "func"} {
   if {$design eq "amethyst_str"} {
     set_dont_touch $lane_feeds
   }
+  # scan_en switches between the modes and gets a port buffer like every other input, but
+  # buffer_ports passes over an input held by case analysis, so the case is lifted around it.
+  unset_case_analysis [get_ports scan_en]
   buffer_ports -inputs
+  set_case_analysis 0 [get_ports scan_en]
   if {$design eq "amethyst_str"} {
     unset_dont_touch $lane_feeds
   }
