@@ -68,3 +68,8 @@ top_route_10,amethyst_str,cts,-216.7,,,,,,eb979db,lane views with parasitics (la
 top_route_10,amethyst_str,groute,0.44,0,9.06,0,,58821,eb979db,no overflow; setup and hold after the global-route repair
 top_route_10,amethyst_str,route,,,,0,0,,eb979db,detailed route 75 min 52 s on 8 threads and 0 violations; ECO clock round started and cut at the session's end; no sign-off on this build
 top_route_10,amethyst_str,route-clock,,,,,,,eb979db,clock_tree.tcl on the routed database before the ECO: core_clk skew 144.6 ps SS / 115.9 TT / 102.5 FF; insertion 559.4 ps SS; SRAM lead 61.5 ps at FF; forwarded 20.0 ps and 199.2 ps
+lane_route_6,str_lane,signoff,17.4,0,9.5,,0,6753,d99a8f9,clean-clone make signoff with the scan SDC that clocks every register in shift; shift repair 10 hold endpoints and 7 buffers; SIGNOFF FAIL on electrical (scan_en has no port buffer) and record (the D false path moves the endpoint counts); the lane ECO ran twice (copied database kept its old date); superseded by lane_route_7
+top_route_11,amethyst_str,groute,,,,0,,,d99a8f9,preview on lane_route_6's views at low priority; stopped in its ECO stage so that it never routed beside top_route_12; no figure is used
+lane_route_7,str_lane,signoff,15.4,0,9.7,,0,6753,8d4baa0,clean-clone make signoff; scan_en port buffer; SIGNOFF PASS 26 checks with --record (the first sign-off failed only record); 0 of 4878 registers without a rising edge in shift (sign-off sta.tsv); every lane target PASS
+top_route_12,amethyst_str,cts,-150.2,,,,,,8d4baa0,lane insertion 233.8 ps at SS; core registers 365.5 ps mean, 2 delay buffers at the register tree root (76.3 ps later; 441.8 ps mean); latest lane chain 126.1 ps after its target, u_lane0 tapped at 238.7 ps against 208.0 ps; repair from -150.2 ps on 496 endpoints to +15.2 ps setup and +10.0 ps hold; shift repair 7 hold endpoints
+top_route_12,amethyst_str,groute,-28.63,-66.63,9.58,0,,58872,8d4baa0,no overflow (20.07% of resources); setup after the global-route repair on the tracker's k1 registers

@@ -16,16 +16,16 @@ amethyst_str,timed_endpoints,33736
 amethyst_str,wire_length_um,497842
 str_lane,bench_cycles,6474
 str_lane,bench_lane_symbols_per_kclock,12000
-str_lane,cell_area_um2,6753.53
+str_lane,cell_area_um2,6753.3
 str_lane,core_area_um2,11088.1
 str_lane,die_area_um2,11557.1
-str_lane,excepted_endpoints,442
-str_lane,exceptions,20
-str_lane,hold_slack_ns,0.003466
+str_lane,excepted_endpoints,5307
+str_lane,exceptions,23
+str_lane,hold_slack_ns,0.009655
 str_lane,max_delays_ns,0.96
 str_lane,period_ns,0.96
-str_lane,power_mw,23.3506
-str_lane,setup_slack_ns,0.025261
+str_lane,power_mw,23.3452
+str_lane,setup_slack_ns,0.015385
 str_lane,synth_cells,50166
-str_lane,timed_endpoints,20140
-str_lane,wire_length_um,182711
+str_lane,timed_endpoints,15299
+str_lane,wire_length_um,182703

@@ -6,7 +6,7 @@ Amethyst-STR is the burst-mode symbol timing recovery of one upstream port of a 
 
 The routed top of run top_route_7, cells coloured by unit: four lanes in the south row, the nine regfiles and the ONU table in the north strip with the tracker (east), correlator (west), delay line, burst control and descriptor queue around them, and the converter-data port buffers in the rows under the lanes. Global-route congestion of the top: `doc/img/amethyst_str_congestion.png` (run top_route_5's global route, which runs 6 and 7 share); the routed lane by unit and its congestion: `doc/img/str_lane_routed.png` and `doc/img/str_lane_congestion.png` (run lane_route_4). All four are made by `make pictures` from the build's databases.
 
-**Status: release 1.0 is built.** `make signoff` from a clean clone of commit 368e8c9 with an empty build folder (run release_1.0, 4 h 44 min on this machine) rebuilt both levels and gives SIGNOFF PASS on both: `str_lane` with 27 checks and `amethyst_str` with 29. Its figures equal those of runs lane_route_4 and top_route_7 in every figure compared (sign-off setup, hold, cells and power at both levels; the top's flat timing, clock tree, hold-buffer and SLVT shares, scan flush and power ratio; the lane's clock tree, flat timing, scan flush and power ratio), so that build repeats. Two project targets stay open in `signoff/pending`: the core clock's flat skew (with the SRAMs' clock lead, R14, in the release run) and the idle power ratio. After the release, the ECO stage takes delay cells out in front of the SRAMs whose clock lead is short (run top_route_8, commit 14227bc: R14 met at 67.5 ps at FF, flat timing passes); that run's own sign-off was not completed, so it is not part of the release (`runs/top_route_8.rst`). The lane views of release 1.0 were then found to carry no wire parasitics; the view script is mended at eb979db, and a clean-clone `make signoff` of that commit rebuilt and signed off the lane (run lane_route_5: SIGNOFF PASS, every figure equal to lane_route_4's) and routed the top on the mended views (run top_route_10: no overflow, setup +0.44 ps and hold +9.06 ps at global route, 0 violations after detailed route; before its ECO, core_clk skew 144.6 ps at SS with insertion 559.4 ps and every SRAM at least 61.5 ps ahead at FF, so with the lanes on time the rest of the skew is the top's own gated branches); its ECO stage had started when the session had to end, so it has no sign-off. The top on main is therefore not yet signed off on the mended views; the signed-off top is release 1.0's (`runs/top_route_10.rst`).
+**Status.** Release 1.0 (commit 368e8c9, run release_1.0) is signed off at both levels. Since then burst control searches a descriptor that comes up to 2048 clocks ahead of its burst and ends a burst once a lowered `MAX_LEN` applies (74ab78c, each with a bench case that fails on the earlier RTL), the scan SDCs of both levels hold shift on the scan flops and synchronizer muxes instead of the `scan_en` port, so that every register is clocked in shift (74ab78c, d99a8f9), `scan_en` has a port buffer (8d4baa0), and the integration notes state the register that port budgets count from. A clean-clone `make signoff` of commit 8d4baa0 rebuilt both levels: the lane (run lane_route_7) gives SIGNOFF PASS with 26 checks and passes every lane target, with 0 of its 4,878 registers without a rising clock edge in shift in the sign-off's own timing reports; the top (run top_route_12) was in detailed routing at this commit, so it has no sign-off on the present RTL and SDCs yet, and the signed-off top is release 1.0's. Run records: `runs/top_route_12.rst`.
 
 ## Targets and measured results
 
@@ -19,16 +19,16 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | top_route_7 sign-off | met |
 | mutants, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane_route_4 sign-off | met |
 | coverage, top, lines and branches | 90% | 96.4%, 95.3% | signoff coverage on a7e9ea6 | met |
-| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (release_1.0 and lane_route_4); `--release` PASS, 27 checks (release_1.0; 28 on lane_route_4, where the lock check applied) | release_1.0 | met |
-| lane setup slack, SS / TT / FF | 0 | +25.3, +140.4, +191.6 ps (func; the +157.2 and +213.8 ps given here before at TT and FF were not the sign-off's figures) | lane_route_5 sign-off (SS equal to lane_route_4) | met |
-| lane hold slack, func / scan, worst corner | 0 | +10.4 ps, +3.5 ps (FF) | lane_route_4 sign-off | met |
-| lane static IR drop | 1% | 0.78% VDD, 0.73% VSS | lane_route_4 sign-off | met |
-| lane DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass | lane_route_4 sign-off | met |
-| lane die area | goal 11,600 um2 | 11,557 um2 | lane_route_4 sign-off | met |
-| lane forwarded clock skew, insertion (SS) | 80 ps, 350 ps | 20.0 ps, 198.5 ps | clock_tree.tcl on lane_route_4 | met |
-| lane core_clk skew, insertion (SS) | 100 ps, 600 ps | 25.5 ps, 257.0 ps | clock_tree.tcl on lane_route_4 | met |
-| lane idle over full-load power | 20% | 17.1% | power_ratio.tcl on lane_route_4 | met |
-| lane scan chains flush | every chain | 4 chains, no wrong bit | scan_flush.py on lane_route_4 | met |
+| lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, with `--record` (the first sign-off of the run failed only `record`: the D false path of the scan SDC moves the timed and excepted endpoint counts) | lane_route_7 | met |
+| lane setup slack, SS / TT / FF | 0 | +15.4, +134.0, +192.0 ps (func) | lane_route_7 sign-off | met |
+| lane hold slack, func / scan, worst corner | 0 | +9.7 ps, +9.7 ps (FF) | lane_route_7 sign-off | met |
+| lane static IR drop | 1% | 0.79% | lane_route_7 sign-off | met |
+| lane DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass | lane_route_7 sign-off | met |
+| lane die area | goal 11,600 um2 | 11,557 um2 | lane_route_7 sign-off | met |
+| lane forwarded clock skew, insertion (SS) | 80 ps, 350 ps | 22.0 ps, 199.5 ps | clock_tree.tcl on lane_route_7 | met |
+| lane core_clk skew, insertion (SS) | 100 ps, 600 ps | 24.5 ps, 257.4 ps | clock_tree.tcl on lane_route_7 | met |
+| lane idle over full-load power | 20% | 17.1% | power_ratio.tcl on lane_route_7 | met |
+| lane scan chains flush | every chain | 4 chains, no wrong bit | scan_flush.py on lane_route_7 | met |
 | top cells of its own | plan 72,000, limit 1.5 x 72,000 | 72,094 after synthesis | top_route_7 sign-off | met |
 | top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (release_1.0 and top_route_7); `--release` SIGNOFF PASS, 29 checks (release_1.0; 30 on top_route_7, where the lock check applied) | release_1.0 | met |
 | top setup slack, SS / TT / FF | 0 | +6.5, +145.2, +217.5 ps | top_route_7 sign-off | met |
@@ -52,11 +52,11 @@ Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up
 
 ## What is closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`; the correlator waits for signal energy, merged at a7e9ea6, with the bench, mutants and coverage passing), the self-checking testbench (`tb/`), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), and the whole sign-off of both levels: SIGNOFF PASS for `str_lane` (run lane_route_4, also with `--release`) and for `amethyst_str` (run top_route_7). The ECO stage now closes the top's last misses on the routed database: a clock round cuts clock leaves whose sinks see more than 60 ps at SS and sizes the drivers of pins over their transition limit, the functional round repairs setup and hold on the new leaves' parasitics, and the clock tree's non-default rule is taken off the wires that stay, which had left 403 faults in run top_route_5's dropped round (`runs/top_route_6.rst`). Hold is met at every corner in both modes at each level and flat, with hold buffers at 0.73% (lane) and 0.86% (top) of the cell area.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench (`tb/`, 12 runs, among them `desc_lead` and `max_len_cut` for the burst-control fixes), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), the lane's whole sign-off on the present RTL and SDCs (run lane_route_7), and release 1.0's sign-off of both levels. The scan SDCs clock every register in shift; the scan flops' D inputs are false paths in shift, proved from the kit's Liberty by `make scan-d-proof`, which CI runs. The integration notes give the port reference register of each clock with its arrival (`doc/integration.rst`, I/O timing).
 
-Open, each in `signoff/pending` with its figure, cause and attempts: the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 130.9 ps against 100 ps; the lanes' registers arrive about 55 ps after the top's because the top taps each lane pin for its Liberty view's insertion, 187.7 ps, while the lane's registers sit 231.5 to 257.0 ps after its pin), with the SRAMs' clock lead at FF in the release run (38.7 ps against 60 ps for design review R14; 67.5 ps in run top_route_8 after the release); and the idle power with a search window open (`power_ratio_top`: 24.3% against 20%; 16.3% with no descriptor pending). Three attempts stand for it: the correlator held until the squelch sees energy (adopted), and two changes measured at placement and kept on branch `idle-power-next`, not laid out: a one-hot read select in the lane FIFO and the raw input register merged into the delay line's (28.7% to 27.3% at placement, about 22.7% projected on the routed release; `runs/lane_place_1.rst`). 22 of the 28.9 idle mW is the data path that the specification runs on every word while a window is open, so 20% needs that path to stop on noise, a change of what the delay line stores. The mended lane views (eb979db) have no routed and signed-off top yet: run top_route_10 was routed with 0 violations and stopped in its ECO stage at the session's end. Scan capture cycles across the converter-to-core domains are not timed by any mode.
+Open: issue items that need the top's layout: the top's sign-off on the present RTL and SDCs (run top_route_12 in progress), the clock table and hold-closure pages generated from it (they are still release 1.0's, made under the old scan SDC, which left 4,479 of the lane's 4,878 registers without a rising edge in shift), and the port reference figures in the integration notes. Each stands in `signoff/pending` while open. The two project targets of release 1.0 stay open in `signoff/pending` with their figures, cause and attempts: the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 130.9 ps against 100 ps in the release, with the SRAMs' clock lead at FF of 38.7 ps against 60 ps for design review R14) and the idle power with a search window open (`power_ratio_top`: 24.3% against 20%; 16.3% with no descriptor pending; two further attempts are kept on branch `idle-power-next`, not laid out). Scan capture cycles across the converter-to-core domains are not timed by any mode.
 
-Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (both ran on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files); `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` from run release_1.0 (with the mended SRAM lead), and `doc/hold_closure.rst` by `make hold-report` from run release_1.0.
+Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (last run on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files; the hand-off respin of release 1.1 waits for the open items above). `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` and `doc/hold_closure.rst` by `make hold-report`, both still from run release_1.0 (under the old scan SDC).
 
 ## Release notes, 1.0
 
@@ -77,8 +77,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 - the lane's flow through global placement (synthesis, floorplan, power grid, placement), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
 - `signoff run --early` on the placed lane and on the top's synthesized netlist;
 - `scripts/check_floorplan.tcl`, which holds the placed lane and the flow's settings to the floorplan and scan targets.
+- `make scan-d-proof`, which proves from every SEQ Liberty file of the flow that an SDFH flop never captures D with SE at 1 (the reason for the scan SDCs' false path to D), and fails on the bad cells in `tests/cases/scan_d_proof`.
 
-A clean clone passed in 18 minutes 26 seconds at commit 6fe51ef while the release's `--release` runs shared the machine, and in 14 minutes 42 seconds at commit 7f16ac4 with the machine otherwise idle (16 minutes 10 seconds at 1d7a413 while the top's release sign-off shared it). `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
+A clean clone passed in 17 minutes 47 seconds at commit 8d4baa0 while the top's layout (run top_route_12) shared the machine, and in 14 minutes 42 seconds at commit 7f16ac4 with the machine otherwise idle. `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
 
 Tools the project needs, all on the `chip` machine: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, and Python 3.11 with numpy for the model.
 
