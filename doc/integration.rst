@@ -68,9 +68,67 @@ I/O timing
 The block was closed at SS, TT and FF with 5% OCV on cells and nets, 30 ps setup and 10 ps hold
 uncertainty, a ``BUFx4`` driving each clock pin, a ``BUFx2`` driving every other input and 10 fF on
 every output. An input delay is the time spent outside the block before the pin, an output delay
-the time the outside needs after it. Budgets marked "mean arrival" count from the clock's mean
-arrival at the block's registers, not from the clock pin, so the chip's registers must see the
-same clock within the given figures. The mean insertion of each clock is listed in the clock table.
+the time the outside needs after it. Budgets marked "reference" count from the clock's arrival
+at the port reference register, not from the clock pin, so the chip's registers must see the
+same clock within the given figures of that arrival. The reference of each clock is the top
+register, outside the lanes and SRAMs, whose arrival lies nearest the mean over the top's own
+registers. The sign-off picks it that way (``at_mean_arrival`` of the hand-off SDC, read in the
+top's own session, where the lanes and SRAMs are macros), and flat timing picks the same
+register. The converter clocks reach no top register, so their budgets count from the edge at
+the pin.
+
+.. list-table:: Port references in the sign-off of run top_route_12 (commit 8d4baa0)
+   :header-rows: 1
+   :widths: 14 8 56 22
+
+   * - clock
+     - corner
+     - reference register (clock pin)
+     - arrival (ps)
+   * - ``core_clk``
+     - SS
+     - ``u_correlator/g_lane[3].previous_word[3]$_SDFF_PN0_/CLK``
+     - 426.2
+   * - ``core_clk``
+     - TT
+     - ``g_raw[0].raw_register[129]$_SDFF_PN0_/CLK``
+     - 316.1
+   * - ``core_clk``
+     - FF
+     - ``u_correlator/g_lane[0].lane_sum[19][5]$_SDFF_PN0_/CLK``
+     - 254.6
+   * - ``ring_clk``
+     - SS
+     - ``ring_out_data[0]$_SDFF_PN0_/CLK``
+     - 417.5
+   * - ``ring_clk``
+     - TT
+     - ``u_ring_reset_sync/stage[2]$_DFF_PN0_/CLK``
+     - 311.1
+   * - ``ring_clk``
+     - FF
+     - ``u_ring_node/reg_wdata[6]$_DFFE_PP_/CLK``
+     - 251.7
+   * - ``scan_clk``
+     - SS
+     - ``u_top_regs/cfg_meas_noise[9]$_SDFFE_PN0P_/CLK``
+     - 426.1
+   * - ``scan_clk``
+     - TT
+     - ``u_delay_line/g_macro[7].write_data[11]$_SDFF_PN0_/CLK``
+     - 316.1
+   * - ``scan_clk``
+     - FF
+     - ``g_raw[0].raw_register[85]$_SDFF_PN0_/CLK``
+     - 254.5
+
+The sign-off times each corner in a session of its own and picks the reference there, so the
+register differs by corner. An arrival is the midpoint of the earliest and latest arrival at
+that pin with the 5% derates, as the sign-off measures it. Over every register of the block,
+the lanes' and SRAMs' clock pins included, ``core_clk``'s mean lies 8.7 ps earlier at SS
+(417.5 ps against 426.2 ps over the top's own registers, flat timing of the same run). That run
+is not signed off (``signoff/pending``), so these figures are the ones its layout was closed
+against, not yet those of a release.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -87,42 +145,42 @@ same clock within the given figures. The mean insertion of each clock is listed 
      - 60
      - input
    * - ``symN_data``, ``symN_mask``
-     - ``core_clk``, mean arrival
+     - ``core_clk``, reference
      - 385
      - 0
      - output, no register at the top between lane and pin
    * - ``desc_valid``, ``desc_data``
-     - ``core_clk``, mean arrival
+     - ``core_clk``, reference
      - 480
      - 0
      - input
    * - ``desc_ready``
-     - ``core_clk``, mean arrival
+     - ``core_clk``, reference
      - 480
      - 0
      - output
    * - ``ring_in_valid``, ``ring_in_data``
-     - ``ring_clk``, mean arrival
+     - ``ring_clk``, reference
      - 5,000
      - 0
      - input
    * - ``ring_out_valid``, ``ring_out_data``
-     - ``ring_clk``, mean arrival
+     - ``ring_clk``, reference
      - 5,000
      - 0
      - output, from a top register
    * - ``scan_in[4l]``
-     - ``adcl_clk``, mean arrival
+     - ``adcl_clk`` at the pin
      - 240
      - 0
      - the lane chains that start on converter flops
    * - ``scan_in[4l+1]``, ``scan_in[4l+2]``, ``scan_in[16]`` to ``scan_in[18]``
-     - ``core_clk``, mean arrival
+     - ``core_clk``, reference
      - 240
      - 0
      - core chains
    * - ``scan_in[4l+3]``, ``scan_in[19]``
-     - ``ring_clk``, mean arrival
+     - ``ring_clk``, reference
      - 5,000
      - 0
      - ring chains
@@ -143,7 +201,7 @@ asynchronous. ``scan_en`` is held at 0 in the functional mode.
 
 In scan shift the tester drives every clock pin from one 10 ns ``scan_clk`` with ``scan_en`` at 1,
 and every input, the resets included, is timed at 3,000 ps maximum and 0 minimum against the scan
-clock's mean arrival, as is every output.
+clock's arrival at its reference register (picked in the same way), as is every output.
 
 Resets
 ------
@@ -233,13 +291,15 @@ Open items
 ----------
 
 The sign-off's pending list is the reference for what is open, with each item's figure from its
-run. It holds no sign-off check of either level now: release 1.0 (run release_1.0, the
-clean-clone build of commit 368e8c9) signs off both levels. Two project targets stand on it:
-the core clock's skew from the top pin, with the SRAMs' clock lead of design review R14
-(``clock_tree_core_flat``: 130.9 ps at SS against 100 ps, and 38.7 ps at FF against 60 ps in the
-release), and the idle power (``power_ratio_top``: 24.3% against 20%). Flat timing across the
-hierarchy is met in the release: the ports' budgets count from the same register as in the
-top's sign-off. The block is handed over with these two open.
+run. Release 1.0 (run release_1.0, the clean-clone build of commit 368e8c9) signs off both levels.
+On the present RTL and SDCs (commit 8d4baa0) the lane is signed off (run lane_route_7), and the
+top (run top_route_12) meets setup and hold at every corner in both modes and clocks every
+register in shift, but misses clock-pin slew at TT (138.6 ps on 41 pins against 60 ps) and
+transition at SS (11 pins up to 371.9 ps against 320 ps), because its ECO clock round was
+dropped. Flat timing of that run misses setup at SS by 62.1 ps into lane 0, and the core clock's
+skew from the top pin stays open (148.5 ps at SS against 100 ps; the SRAMs' lead of design
+review R14 is met at 62.6 ps at FF). The idle power stays open (24.3% against 20% in the
+release).
 
 What the views do not model
 ---------------------------
@@ -267,7 +327,9 @@ Liberty view at SS, TT and FF.
 * The LEFs block every routing layer of their level over the whole outline (M1 to M7 for the top),
   so the chip cannot route over the block.
 * The SRAMs are typical-only and empty in the GDS, as described above.
-* Under the scan SDC, OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so
-  shift paths into gated registers are not timed in scan mode, while the scan flops' D inputs stay
-  checked although shift does not capture them. The hold closure page times the shift paths
-  separately.
+* The scan SDCs hold shift on the scan flops' SE pins and on the reset synchronizers' scan muxes,
+  not on ``scan_en``, so that every register is clocked in shift, and the clock gates' SE and
+  enable pins keep their checks. A ``scan_en`` case at the chip's level would reach the gates'
+  SE, and OpenSTA then passes only their falling arc. The scan flops' D inputs are false paths in
+  shift, since with SE at 1 the flop captures SI only (``make scan-d-proof`` shows it from the
+  kit's Liberty).

@@ -87,7 +87,9 @@ most 2048 clocks ahead of its burst and at most 2047 clocks after it.
 Top ports
 ---------
 
-Budgets are in the functional mode and count from the clock's mean arrival at the registers. In
+Budgets are in the functional mode and count from the clock's arrival at the port reference
+register, the top register nearest the mean arrival over the top's own registers (Integration
+notes, I/O timing). In
 scan mode every port is timed against ``scan_clk`` (10 ns) with 3.0 ns maximum and 0 minimum. All
 ports are driven by a ``BUFx2`` and loaded with 10 fF, and clock ports are driven by a ``BUFx4``.
 Asynchronous inputs and clock-domain crossings have a maximum delay of one core period (0.96 ns).

@@ -73,3 +73,6 @@ top_route_11,amethyst_str,groute,,,,0,,,d99a8f9,preview on lane_route_6's views 
 lane_route_7,str_lane,signoff,15.4,0,9.7,,0,6753,8d4baa0,clean-clone make signoff; scan_en port buffer; SIGNOFF PASS 26 checks with --record (the first sign-off failed only record); 0 of 4878 registers without a rising edge in shift (sign-off sta.tsv); every lane target PASS
 top_route_12,amethyst_str,cts,-150.2,,,,,,8d4baa0,lane insertion 233.8 ps at SS; core registers 365.5 ps mean, 2 delay buffers at the register tree root (76.3 ps later; 441.8 ps mean); latest lane chain 126.1 ps after its target, u_lane0 tapped at 238.7 ps against 208.0 ps; repair from -150.2 ps on 496 endpoints to +15.2 ps setup and +10.0 ps hold; shift repair 7 hold endpoints
 top_route_12,amethyst_str,groute,-28.63,-66.63,9.58,0,,58872,8d4baa0,no overflow (20.07% of resources); setup after the global-route repair on the tracker's k1 registers
+top_route_12,amethyst_str,route,,,,0,0,,8d4baa0,detailed route 44 min 26 s on 8 threads (peak 23.0 GB) and 0 violations
+top_route_12,amethyst_str,eco,5.0,0,10.1,,0,,8d4baa0,clock round dropped (62 cells and 1100 with neighbours; route stopped with DRT-1231 in try 1 and ended with 82 faults in try 2; retries only below 50); functional round from setup -22.1 and hold +6.2: 41 cells changed and routed clean; scan nothing to repair
+top_route_12,amethyst_str,signoff,1.4,0,10.0,,0,,8d4baa0,signoff --record in place of make's own: SIGNOFF FAIL 26 checks pass; clocks (clock-pin slew at TT 138.6 ps on 41 pins) and electrical (11 pins up to 371.9 ps at SS) fail from the dropped ECO clock round; 0 of 7119 registers without a rising edge in shift; flat timing setup -62.1 ps at SS; flat core skew 148.5 ps at SS; SRAM lead 62.6 ps at FF

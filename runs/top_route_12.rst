@@ -79,4 +79,70 @@ every gated register clocked). Global route: no overflow (20.07% of the resource
 -28.6 ps at SS on the tracker's ``k1_low`` registers and hold +9.6 ps after its repair, which
 the ECO's functional round repairs on extracted parasitics.
 
-At this commit the run was in detailed routing.
+Detailed route took 44 min 26 s on 8 threads (peak 23.0 GB) and ended with 0 violations.
+
+ECO stage. The clock round found 16 clock leaves whose sinks see more than 60 ps at SS (up to
+141.8 ps on a leaf of the correlator's squelch clock), 11 pins over their slew limit and one
+SRAM 3.3 ps short of its lead; it changed 62 cells, which legalization turned into 1,100 with
+their neighbours, and rerouted 1,943 nets, most of them in the tracker. Its route stopped with
+DRT-1231 in the first try and ended with 82 violations in the second (shorts and spacing on M2
+and M3 between tracker signal nets), and since the script retries a route only below 50
+violations, the round was dropped and the database stayed as routed. The functional round then
+repaired setup from -22.1 ps (4 endpoints) and hold from +6.2 ps (26 endpoints): 41 cells
+changed, 779 with their neighbours, 1,352 nets rerouted, and its route ended clean in its first
+try. Under the scan SDC the routed database has 0 of its 7,119 register clock pins without a
+rising edge in shift (an OpenROAD session of our own on ``6_2_route.odb``).
+
+VT recovery and the final stage followed. ``make signoff`` then started the top's sign-off
+without ``--record``; it was stopped at its start and ``signoff run signoff/amethyst_str.toml
+-j 8 --record`` was run in its place on the same build and output folder, since the D false
+path moves the recorded endpoint counts, as on the lane.
+
+Sign-off: SIGNOFF FAIL, 26 checks pass, ``clocks`` and ``electrical`` fail (lock, frozen,
+antenna, rebuilt, faults and record not applicable):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 11 pins over; worst place7979/Y 0.3719 ns (at most 0.32), place7968/Y 0.3556 ns (at most 0.32)
+   FAIL  clocks       11 of 13 items passed
+           fail slew/func/TT: 138.64 ps (at most 60), u_correlator/room[12]$_SDFF_PN0_/CLK; 41 of 7101 pins over
+
+(and the same two items in scan). Both are what the dropped clock round repairs. The top's
+figures of this failing run are not recorded in ``runs/signoff.csv``, which keeps release 1.0's.
+
+=================================  ==============================  ==============================
+figure                             release 1.0 (top_route_7)       top_route_12
+=================================  ==============================  ==============================
+setup, func, SS / TT / FF          +6.5 / +145.2 / +217.5 ps       +1.4 / +172.5 / +232.4 ps
+hold, func / scan, worst           +6.5 ps                         +10.0 / +10.0 ps (FF)
+registers without a rising edge    not counted by the sign-off     0 of 7,119 (every mode and
+in shift                                                           corner)
+clock-pin slew at TT               47.3 ps                         138.6 ps (41 pins over 60)
+transition at SS                   315.6 ps                        371.9 ps (11 pins over 320)
+IR drop                            1.47%                           1.53%
+power                              200.6 mW                        200.7 mW
+cells after synthesis              72,094                          72,243
+=================================  ==============================  ==============================
+
+The count of registers without a rising edge comes from the sign-off's own reports
+(``build/signoff/amethyst_str/timing/MODE/CORNER/sta.tsv``, rows ``register`` with 0 in the
+clocked column). The same reports name the port reference register of each clock and corner with
+its arrival, which the integration notes give.
+
+Target scripts (``make -k targets-top``): hold buffers 1.03% and SLVT 13.25% pass; the flat clock
+tree fails (core_clk skew 148.5 ps at SS and 117.1 ps at TT against 100 ps, insertion 522.9 ps;
+SRAM lead 62.6 ps at FF, so R14 is met; converter clocks 22.1 ps and 200.2 ps); flat timing
+fails setup at SS by 62.1 ps (into ``u_lane0/u_interp_bank/phase_in[11]``), while hold is met
+flat at every corner in both modes (+9.7 ps func and +8.8 ps scan at FF, every register
+clocked). The scan flush and the power ratio were still running when these records were
+written, so they have no figure from this run.
+
+``make clock-table`` and ``make hold-report`` on this build wrote ``doc/clock_table.rst`` and
+``doc/hold_closure.rst``: 0 of the lane's 4,878 and of the flat top's 26,623 register and SRAM
+clock pins lack a rising edge in shift.
+
+What is next: the ECO clock round's route must converge where the tracker is dense. Its second
+try ended with 82 faults and the script does not retry above 50, so a first step is to destroy
+the nets at the faults and retry at any count, and to keep the clock round's legalization from
+moving 1,100 neighbours for 62 changed cells. The flat setup miss into lane 0 is not traced yet.
