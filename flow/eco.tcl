@@ -78,6 +78,33 @@ if {$mode eq "clock"} {
   puts "eco: $slew_misses pins over their slew limit"
 }
 
+# Lane inputs: the lane's timing views give each input a scalar setup and hold constraint made
+# at an ideal edge, and no transition limit, so neither the top's timing nor the slew count
+# above sees a slow edge at a lane pin. On run top_route_12 one BUFx3 drove each broadcast
+# net from the tracker to lanes 2, 1 and 0 over 240 um: 63 lane pins saw more than 320 ps at SS
+# (up to 627 ps), and flat timing missed setup by 62.1 ps through the first cell behind one of
+# them. The lane was closed with a BUFx2 at each input, whose edge at the pin is under 50 ps,
+# so every signal net whose edge at a lane pin is over 150 ps at SS is repeated below.
+set lane_nets {}
+if {$mode eq "clock"} {
+  set lane_slew_limit 150.0
+  foreach lane [get_cells -filter "ref_name == str_lane" *] {
+    foreach pin [get_pins -of_objects $lane -filter "direction == input"] {
+      if {[get_property $pin is_clock]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $lane_slew_limit} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL"} continue
+      if {![dict exists $lane_nets [$net getName]] || [dict get $lane_nets [$net getName]] < $slew} {
+        dict set lane_nets [$net getName] $slew
+      }
+    }
+  }
+  puts [format "eco: %d nets into lane pins over %.0f ps at SS" [dict size $lane_nets] $lane_slew_limit]
+}
+
 # SRAM clock lead
 # Each SRAM's clock is to arrive at least 60 ps at FF before the earliest register in its input
 # cone (the plan's clock table, design review R14). The tree puts it 130 ps ahead at SS with
@@ -191,7 +218,8 @@ if {$mode eq "clock"} {
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$mode eq "clock" ? ([dict size $split_nets] == 0 && $slew_misses == 0 && [llength $sram_removals] == 0)
+if {$mode eq "clock" ? ([dict size $split_nets] == 0 && $slew_misses == 0 && [llength $sram_removals] == 0
+                         && [dict size $lane_nets] == 0)
                       : (($mode eq "scan" || $setup_slack >= 0) && $hold_slack >= 0)} {
   puts "eco: nothing to repair in $mode"
   if {$mode ne "scan"} {
@@ -334,6 +362,102 @@ if {$mode eq "clock"} {
     dict set clock_nets [$input getName] $input
     puts "eco: $name taken out"
   }
+  # Lane inputs over the limit: the lanes on the net are taken in order of distance from its
+  # driver, and each gets a repeater at its edge beside its pins, which drives them and the
+  # next lane's repeater; a stretch longer than 120 um gets one more repeater at its middle.
+  # The driver keeps the net's other loads. So no wire runs more than about 120 um (lane pitch
+  # 98 um) without a repeater, and each lane pin hangs on a short wire.
+  set units [$block getDbUnitsPerMicron]
+  set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  if {$repeater_master eq "NULL"} {
+    error "eco: no BUFx4f_ASAP7_75t_L master"
+  }
+  set repeaters 0
+  proc eco_repeat {block master net x y name} {
+    set cell [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType SIGNAL
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $out
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+    return $out
+  }
+  dict for {name slew} $lane_nets {
+    set net [$block findNet $name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      puts "eco: lane net $name has no cell driver and is left as it is"
+      continue
+    }
+    set dbox [[$driver getInst] getBBox]
+    set px [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+    set py [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+    # the net's lane pins, by lane: one repeater a lane, beside the middle of its pins
+    set lanes {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [[[$iterm getInst] getMaster] getName] ne "str_lane"} continue
+      set pbox [$iterm getBBox]
+      set lbox [[$iterm getInst] getBBox]
+      set x [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+      set y [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+      # just outside the lane's edge nearest the pin
+      set edges [list [list [expr {$y - [$lbox yMin]}] $x [expr {[$lbox yMin] - $units}]] \
+                      [list [expr {[$lbox yMax] - $y}] $x [expr {[$lbox yMax] + $units}]] \
+                      [list [expr {$x - [$lbox xMin]}] [expr {[$lbox xMin] - $units}] $y] \
+                      [list [expr {[$lbox xMax] - $x}] [expr {[$lbox xMax] + $units}] $y]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] -> ex ey
+      dict lappend lanes [[$iterm getInst] getName] [list $iterm $ex $ey]
+    }
+    set loads {}
+    dict for {lane pins} $lanes {
+      set sx 0
+      set sy 0
+      set iterms {}
+      foreach pin $pins {
+        lassign $pin iterm ex ey
+        lappend iterms $iterm
+        incr sx $ex
+        incr sy $ey
+      }
+      set ex [expr {$sx / [llength $pins]}]
+      set ey [expr {$sy / [llength $pins]}]
+      lappend loads [list [expr {abs($ex - $px) + abs($ey - $py)}] $iterms $ex $ey]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set current $net
+    set count 0
+    set pin_count 0
+    for {set i 0} {$i < [llength $loads]} {incr i} {
+      lassign [lindex $loads $i] -> iterms ex ey
+      incr pin_count [llength $iterms]
+      if {abs($ex - $px) + abs($ey - $py) > 120 * $units} {
+        incr repeaters
+        incr count
+        set current [eco_repeat $block $repeater_master $current [expr {($ex + $px) / 2}] \
+                       [expr {($ey + $py) / 2}] eco_lane_repeater_$repeaters]
+      }
+      incr repeaters
+      incr count
+      set current [eco_repeat $block $repeater_master $current $ex $ey eco_lane_repeater_$repeaters]
+      foreach later [lrange $loads $i end] {
+        foreach pin [lindex $later 1] {
+          $pin disconnect
+          $pin connect $current
+        }
+      }
+      set px $ex
+      set py $ey
+    }
+    puts [format "eco: lane net %s, %.1f ps at SS, %d repeaters for %d pins in %d lanes" $name $slew \
+            $count $pin_count [llength $loads]]
+  }
+  puts "eco: $repeaters lane input repeaters"
   # signal slew, capacitance and fanout
   repair_design -slew_margin 5 -cap_margin 5
   # repair_design sees no wire here (EST-0027: the extracted parasitics are not its estimate),
@@ -479,11 +603,12 @@ if {$clock_round} {
 global_route -end_incremental -congestion_report_file $build/6_3_congestion_$mode.rpt
 # The router can stop with DRT-1231 where a changed cell takes a neighbour's only pin access,
 # as on the routed top, on a net that no edit touched. The wires of every net on the named
-# cell are then destroyed too and the route runs again, twice at most. A round that still
-# stops, or ends with violations, is dropped: the database stays as it was routed, and its
-# misses go to sign-off.
+# cell are then destroyed too and the route runs again, three times at most. A round that
+# still stops, or ends with violations, is dropped: the database stays as it was routed, and
+# its misses go to sign-off.
 set routed 0
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+set attempts 4
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   set route_log $build/6_3_eco_route_${mode}_$attempt.log
   set drc_report $build/6_3_eco_drc_$mode.rpt
   file delete $drc_report
@@ -506,9 +631,12 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     puts "eco: detailed route ended with $violations violations in try $attempt"
     # Where the router could not mend a fault in its own iterations (on the top, clock leaves
     # routed again among cells whose wires stay), the wires of every net at the fault and of
-    # every cell within 1 um of it are destroyed, and the route runs again.
-    if {$attempt == 3 || $violations > 50} break
-    set halo [$block getDbUnitsPerMicron]
+    # every cell near it are destroyed, and the route runs again: within 1 um of the fault
+    # after the first try, 2 um after the second and 3 um after the third. The retry used to
+    # stop above 50 faults, which dropped the top's clock round with 82 faults in the tracker
+    # that the router had left unchanged over its last 60 iterations (run top_route_12).
+    if {$attempt == $attempts} break
+    set halo [expr {$attempt * [$block getDbUnitsPerMicron]}]
     set units [$block getDbUnitsPerMicron]
     set faulty {}
     foreach {line srcs x0 y0 x1 y1} [regexp -all -inline -line \
