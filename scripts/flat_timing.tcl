@@ -1,4 +1,4 @@
-# Flat setup and hold across both levels, in both modes at SS, TT and FF
+# Flat setup, hold and transitions across both levels, in both modes at SS, TT and FF
 # Run in sta with LANE_NETLIST and LANE_SPEF, and TOP_NETLIST and TOP_SPEF for the flat top.
 # Without MODE and CORNER the script runs itself once for each pair and judges the figures.
 # first error line of a failed session
@@ -18,7 +18,7 @@ if {![info exists ::env(CORNER)]} {
       set status [catch {exec sta -no_init -no_splash -threads 1 -exit [info script] 2>@1} output]
       set figures [regexp -all -inline -line {^FIGURE .*$} $output]
       puts [join [lsearch -all -inline -not -regexp [split $output \n] {^(Warning|FIGURE)}] \n]
-      if {$status || [llength $figures] != 2} {
+      if {$status || [llength $figures] != 3} {
         lappend failures "$mode $corner session failed: [session_error $output]"
         continue
       }
@@ -27,6 +27,10 @@ if {![info exists ::env(CORNER)]} {
         lassign $line -> name value
         if {![string is double -strict $value]} {
           lappend failures "unparsed line: $line"
+        } elseif {[string match *_slew_misses $name]} {
+          if {$value > 0} {
+            lappend failures "$name $value pins"
+          }
         } elseif {$value < 0} {
           lappend failures "$name $value ps"
         }
@@ -139,3 +143,16 @@ foreach {side name} {max setup min hold} {
 }
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
+
+# transitions across the hierarchy
+# The lane's timing views carry no transition limit on their inputs, so the top's sign-off
+# does not judge the edge that the top gives a lane pin. Flat, the lane's first cell behind the
+# pin judges it against its own limit.
+set slew_misses [sta::max_slew_violation_count]
+puts [format "FIGURE %s_%s_slew_misses %d" $mode $corner $slew_misses]
+if {$slew_misses} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set lines [split [sta::redirect_string_end] \n]
+  puts [join [lrange $lines 0 24] \n]
+}
