@@ -558,8 +558,12 @@ foreach inst $changed {
   lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
+# Macros are left out: a cell beside a lane or an SRAM does not take the access of its pins,
+# which lie on M4 and M5, and a macro within two rows of a changed cell had every net on its
+# pins routed again, as with the lane repeaters at the lanes' edges (run top_route_13).
 set neighbours $changed
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   foreach window $windows {
     lassign $window x0 y0 x1 y1
@@ -590,109 +594,58 @@ puts "eco: [dict size $touched] nets rerouted"
 # top, every such net kept 403 spacing faults against the rails to the end of a round (run
 # top_route_5). With ECO_CLOCK=1 the rule is taken off the nets whose wires stay as routed; a
 # net routed again keeps it.
+set released {}
 if {$clock_round} {
-  set released 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+      lappend released [list $net [$net getNonDefaultRule]]
       $net setNonDefaultRule NULL
-      incr released
     }
   }
-  puts "eco: non-default rule taken off $released nets whose wires stay"
+  puts "eco: non-default rule taken off [llength $released] nets whose wires stay"
 }
 global_route -end_incremental -congestion_report_file $build/6_3_congestion_$mode.rpt
-# The router can stop with DRT-1231 where a changed cell takes a neighbour's only pin access,
-# as on the routed top, on a net that no edit touched. The wires of every net on the named
-# cell are then destroyed too and the route runs again, three times at most. A round that
-# still stops, or ends with violations, is dropped: the database stays as it was routed, and
-# its misses go to sign-off.
+# The route runs twice at most. The first try routes the nets whose wires were destroyed above
+# among the wires that stay. Where it stops (DRT-1231, a pin without access point, on a net that
+# no edit touched) or ends with violations, the second try destroys every signal and clock wire
+# and routes the whole level again from its guides, as the routed stage did. On the top the
+# first try never converged: run top_route_12's clock round ended with 82 faults between
+# tracker nets, unchanged over its last 60 iterations, and run top_route_13's, with the nets
+# within 1 to 3 um of the faults destroyed after each try, ended with 107 and 241 faults and
+# stopped twice with DRT-1231. A round whose second try still stops, or ends with violations,
+# is dropped: the database stays as it was routed, and its misses go to sign-off.
 set routed 0
-set attempts 4
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
   set route_log $build/6_3_eco_route_${mode}_$attempt.log
-  set drc_report $build/6_3_eco_drc_$mode.rpt
+  set drc_report $build/6_3_eco_drc_${mode}_$attempt.rpt
   file delete $drc_report
-  if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
-    # The router also ends without an error once its iterations run out, with violations left:
-    # on the top, 403 spacing faults of gated clock roots against the rails after 64 iterations.
-    # Such a round is dropped like one that stopped.
-    if {![file exists $drc_report]} {
-      puts "eco: detailed route wrote no violation report in try $attempt"
-      break
-    }
+  if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
+    puts "eco: detailed route stopped ($message) in try $attempt"
+  } elseif {![file exists $drc_report]} {
+    # The router also ends without an error once its iterations run out, with violations left.
+    puts "eco: detailed route wrote no violation report in try $attempt"
+  } else {
     set report [open $drc_report]
-    set text [read $report]
+    set violations [regexp -all -line {^violation type:} [read $report]]
     close $report
-    set violations [regexp -all -line {^violation type:} $text]
     if {$violations == 0} {
       set routed 1
       break
     }
     puts "eco: detailed route ended with $violations violations in try $attempt"
-    # Where the router could not mend a fault in its own iterations (on the top, clock leaves
-    # routed again among cells whose wires stay), the wires of every net at the fault and of
-    # every cell near it are destroyed, and the route runs again: within 1 um of the fault
-    # after the first try, 2 um after the second and 3 um after the third. The retry used to
-    # stop above 50 faults, which dropped the top's clock round with 82 faults in the tracker
-    # that the router had left unchanged over its last 60 iterations (run top_route_12).
-    if {$attempt == $attempts} break
-    set halo [expr {$attempt * [$block getDbUnitsPerMicron]}]
-    set units [$block getDbUnitsPerMicron]
-    set faulty {}
-    foreach {line srcs x0 y0 x1 y1} [regexp -all -inline -line \
-        {^\s*srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-      # The report escapes hierarchy and brackets as the database does: split, not list.
-      foreach src [split [string trim $srcs] " "] {
-        if {[string match net:* $src]} {
-          set net [$block findNet [string range $src 4 end]]
-          if {$net ne "NULL"} {
-            dict set faulty [$net getName] $net
-          }
-        }
-      }
-      set box [list [expr {round($x0 * $units) - $halo}] [expr {round($y0 * $units) - $halo}] \
-                    [expr {round($x1 * $units) + $halo}] [expr {round($y1 * $units) + $halo}]]
-      foreach inst [$block getInsts] {
-        set ibox [$inst getBBox]
-        if {[$ibox xMax] < [lindex $box 0] || [$ibox xMin] > [lindex $box 2] ||
-            [$ibox yMax] < [lindex $box 1] || [$ibox yMin] > [lindex $box 3]} continue
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set faulty [$net getName] $net
-          }
-        }
-      }
-    }
-    set destroyed 0
-    dict for {name net} $faulty {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    puts "eco: wires of $destroyed nets at the faults destroyed"
-    if {$destroyed == 0} break
-    continue
   }
-  set log [open $route_log]
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $log]]
-  close $log
-  puts "eco: detailed route stopped ($message) in try $attempt"
-  if {[llength $pins] == 0} break
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+  if {$attempt == 2} break
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: wires of [$net getName] destroyed for [$inst getName]"
-      }
-    }
+  }
+  puts "eco: wires of all $destroyed signal and clock nets destroyed for the second try"
+  # every wire is new now, so the clock nets get their rule back
+  foreach pair $released {
+    [lindex $pair 0] setNonDefaultRule [lindex $pair 1]
   }
 }
 if {!$routed} {

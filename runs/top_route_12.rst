@@ -83,8 +83,9 @@ Detailed route took 44 min 26 s on 8 threads (peak 23.0 GB) and ended with 0 vio
 
 ECO stage. The clock round found 16 clock leaves whose sinks see more than 60 ps at SS (up to
 141.8 ps on a leaf of the correlator's squelch clock), 11 pins over their slew limit and one
-SRAM 3.3 ps short of its lead; it changed 62 cells, which legalization turned into 1,100 with
-their neighbours, and rerouted 1,943 nets, most of them in the tracker. Its route stopped with
+SRAM 3.3 ps short of its lead; it changed 62 cells (legalization moved only those, at most
+6.2 um), and the nets of those cells and of every cell within two rows of them, 1,100 cells,
+1,943 nets, most of them in the tracker, were routed again. Its route stopped with
 DRT-1231 in the first try and ended with 82 violations in the second (shorts and spacing on M2
 and M3 between tracker signal nets), and since the script retries a route only below 50
 violations, the round was dropped and the database stayed as routed. The functional round then
@@ -144,5 +145,5 @@ clock pins lack a rising edge in shift.
 
 What is next: the ECO clock round's route must converge where the tracker is dense. Its second
 try ended with 82 faults and the script does not retry above 50, so a first step is to destroy
-the nets at the faults and retry at any count, and to keep the clock round's legalization from
-moving 1,100 neighbours for 62 changed cells. The flat setup miss into lane 0 is not traced yet.
+the nets at the faults and retry at any count. The flat setup miss into lane 0 is traced in
+``runs/top_route_13.rst``.
