@@ -296,8 +296,9 @@ On the present RTL and SDCs (commit 8d4baa0) the lane is signed off (run lane_ro
 top (run top_route_12) meets setup and hold at every corner in both modes and clocks every
 register in shift, but misses clock-pin slew at TT (138.6 ps on 41 pins against 60 ps) and
 transition at SS (11 pins up to 371.9 ps against 320 ps), because its ECO clock round was
-dropped. Flat timing of that run misses setup at SS by 62.1 ps into lane 0, and the core clock's
-skew from the top pin stays open (148.5 ps at SS against 100 ps; the SRAMs' lead of design
+dropped. Flat timing of that run misses setup at SS by 62.1 ps into lane 0 and finds 74 lane
+input pins over their 320 ps transition limit at SS (tracker broadcasts that one buffer drives to
+three lanes), and the core clock's skew from the top pin stays open (148.5 ps at SS against 100 ps; the SRAMs' lead of design
 review R14 is met at 62.6 ps at FF). The idle power stays open (24.3% against 20% in the
 release).
 
@@ -311,6 +312,12 @@ Liberty view at SS, TT and FF.
   lane's netlist and SPEF in each instance or over the lane's Liberty views.
 * The lane's Liberty views come from the functional SDC. They carry the lane's own clock insertion
   and no scan-mode arcs, no power and no port drivers.
+* The lane's Liberty views give each input a scalar setup and hold constraint, made at an ideal
+  edge, and no transition limit. A chip-level timing run over the views therefore neither flags
+  a slow edge at a lane pin nor charges its cost inside the lane (on run top_route_12 an edge of
+  548.6 ps at a lane pin cost 62.1 ps of setup that the views did not show). Keep the edge at
+  every lane input within the kit's 320 ps at SS, and time the lanes from their netlist and SPEF
+  where it is slower.
 * The lane's Liberty views of release 1.0 carry no wire parasitics: the script that wrote them
   extracted the lane in the same session, and that extraction was not applied to timing. At SS
   their core_clk insertion is 187.7 ps where the lane's SPEF gives 234.1 ps, and their

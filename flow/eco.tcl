@@ -2,9 +2,9 @@
 # MODE=func repairs setup and hold from 6_2_route.odb, MODE=scan then hold of the shift paths
 # on its result. Extraction drops the router's patches from the database, so STEP=extract only
 # writes the parasitics, and STEP=repair reads them beside the database as routed.
-# With ECO_CLOCK=1 (the top), a round MODE=clock comes first: it splits clock leaf nets whose
-# sinks see more than 60 ps of slew at SS and repairs signal slew, so that the functional round
-# then repairs timing on the parasitics of the new leaves as routed.
+# With ECO_CLOCK=1 (the top), a round MODE=clock comes first: it takes delay cells out in front
+# of SRAMs short of their clock lead, repeats nets into the lanes' pins and repairs signal slew,
+# so that the functional round then repairs timing on the parasitics of the new wires as routed.
 set design $::env(DESIGN)
 set mode $::env(MODE)
 set step $::env(STEP)
@@ -55,10 +55,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Clock leaves: every register and gate clock pin whose slew at SS exceeds 60 ps. The
-# requirements' limit is 60 ps at TT, and on the routed top a clock pin's slew at TT was at
-# most 0.97 of its slew at SS (run top_route_5), so 60 ps at SS keeps TT under it.
-set split_nets {}
+# Clock leaves: every register and gate clock pin whose slew at SS exceeds 60 ps is reported.
+# The requirements' limit is 60 ps at TT, and on the routed top a clock pin's slew at TT was at
+# most 0.97 of its slew at SS (run top_route_5). The round no longer cuts such leaves: the
+# copies of their buffers that it placed left shorts and spacing faults beside them that no
+# route of the round mended, even with the whole level routed again (run top_route_14), while
+# the same round without the cuts routed clean in its first try (runs/top_route_13.rst). The
+# leaves are to be cut in the tree stage.
+set slow_leaves {}
 if {$mode eq "clock"} {
   set clock_slew_limit 60.0
   foreach pin [get_pins -hierarchical */CLK] {
@@ -67,11 +71,11 @@ if {$mode eq "clock"} {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
-    if {![dict exists $split_nets [$net getName]] || [dict get $split_nets [$net getName]] < $slew} {
-      dict set split_nets [$net getName] $slew
+    if {![dict exists $slow_leaves [$net getName]] || [dict get $slow_leaves [$net getName]] < $slew} {
+      dict set slow_leaves [$net getName] $slew
     }
   }
-  dict for {name slew} $split_nets {
+  dict for {name slew} $slow_leaves {
     puts [format "eco: clock leaf %s, %.1f ps at SS" $name $slew]
   }
   set slew_misses [sta::max_slew_violation_count]
@@ -218,7 +222,7 @@ if {$mode eq "clock"} {
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$mode eq "clock" ? ([dict size $split_nets] == 0 && $slew_misses == 0 && [llength $sram_removals] == 0
+if {$mode eq "clock" ? ($slew_misses == 0 && [llength $sram_removals] == 0
                          && [dict size $lane_nets] == 0)
                       : (($mode eq "scan" || $setup_slack >= 0) && $hold_slack >= 0)} {
   puts "eco: nothing to repair in $mode"
@@ -239,114 +243,8 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-# A leaf net over the limit is cut in two along the longer side of its sinks' box, again and
-# again, until each part spans at most 30 um (the tree's own leaves do) or holds two sinks. The
-# part whose centre lies nearest the leaf buffer keeps it where it stands; each other part gets
-# a copy of the buffer at its centre, driven from the same net. Leaf, new and driving nets are
-# routed again.
 set clock_nets {}
-proc eco_sink_centre {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc eco_split_sinks {sinks span} {
-  set xs {}
-  set ys {}
-  foreach iterm $sinks {
-    lassign [eco_sink_centre $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $span || [llength $sinks] <= 2} {
-    return [list $sinks]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set keyed {}
-  foreach iterm $sinks {
-    lappend keyed [list [lindex [eco_sink_centre $iterm] $axis] $iterm]
-  }
-  set sorted {}
-  foreach pair [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $pair 1]
-  }
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [eco_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
-                 [eco_split_sinks [lrange $sorted $half end] $span]]
-}
 if {$mode eq "clock"} {
-  set span [expr {30 * [$block getDbUnitsPerMicron]}]
-  set copies 0
-  dict for {name slew} $split_nets {
-    set net [$block findNet $name]
-    set driver NULL
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        lappend sinks $iterm
-      }
-    }
-    set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
-      puts "eco: clock leaf $name is not driven by a buffer and is left as it is"
-      continue
-    }
-    set input [[$buffer findITerm A] getNet]
-    set groups [eco_split_sinks $sinks $span]
-    if {[llength $groups] == 1} {
-      puts "eco: clock leaf $name spans less than 30 um and is left as it is"
-      continue
-    }
-    dict set clock_nets [$input getName] $input
-    dict set clock_nets $name $net
-    set centres {}
-    foreach group $groups {
-      set sx 0
-      set sy 0
-      foreach iterm $group {
-        lassign [eco_sink_centre $iterm] x y
-        incr sx $x
-        incr sy $y
-      }
-      lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-    }
-    set box [$buffer getBBox]
-    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set by [expr {([$box yMin] + [$box yMax]) / 2}]
-    set kept 0
-    set nearest {}
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [lindex $centres $i] cx cy
-      set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        set kept $i
-      }
-    }
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      if {$i == $kept} continue
-      lassign [lindex $centres $i] cx cy
-      incr copies
-      set cell [odb::dbInst_create $block [$buffer getMaster] eco_clock_split_$copies]
-      set leaf [odb::dbNet_create $block eco_clock_split_net_$copies]
-      $leaf setSigType CLOCK
-      [$cell findITerm A] connect $input
-      [$cell findITerm Y] connect $leaf
-      foreach iterm [lindex $groups $i] {
-        $iterm disconnect
-        $iterm connect $leaf
-      }
-      dict set clock_nets [$leaf getName] $leaf
-      set master [$cell getMaster]
-      $cell setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
-      $cell setPlacementStatus PLACED
-    }
-    puts "eco: clock leaf $name cut into [llength $groups] parts"
-  }
-  puts "eco: $copies leaf buffer copies"
   # SRAM delay cells out: the cell's loads go to its input net, which is routed again
   foreach cell $sram_removals {
     set input [[$cell findITerm A] getNet]
@@ -559,8 +457,9 @@ foreach inst $changed {
                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 # Macros are left out: a cell beside a lane or an SRAM does not take the access of its pins,
-# which lie on M4 and M5, and a macro within two rows of a changed cell had every net on its
-# pins routed again, as with the lane repeaters at the lanes' edges (run top_route_13).
+# which lie on M4 and M5, and a macro within two rows of a changed cell would have every net on
+# its pins routed again. (On run top_route_14 no macro stood that close: the lane repeaters sit
+# 1 um outside the lanes' edges.)
 set neighbours $changed
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -612,8 +511,9 @@ global_route -end_incremental -congestion_report_file $build/6_3_congestion_$mod
 # first try never converged: run top_route_12's clock round ended with 82 faults between
 # tracker nets, unchanged over its last 60 iterations, and run top_route_13's, with the nets
 # within 1 to 3 um of the faults destroyed after each try, ended with 107 and 241 faults and
-# stopped twice with DRT-1231. A round whose second try still stops, or ends with violations,
-# is dropped: the database stays as it was routed, and its misses go to sign-off.
+# stopped twice with DRT-1231; run top_route_14's second try, from the guides, still ended with
+# 107 faults beside the round's new cells. A round whose second try still stops, or ends with
+# violations, is dropped: the database stays as it was routed, and its misses go to sign-off.
 set routed 0
 for {set attempt 1} {$attempt <= 2} {incr attempt} {
   set route_log $build/6_3_eco_route_${mode}_$attempt.log

@@ -76,3 +76,5 @@ top_route_12,amethyst_str,groute,-28.63,-66.63,9.58,0,,58872,8d4baa0,no overflow
 top_route_12,amethyst_str,route,,,,0,0,,8d4baa0,detailed route 44 min 26 s on 8 threads (peak 23.0 GB) and 0 violations
 top_route_12,amethyst_str,eco,5.0,0,10.1,,0,,8d4baa0,clock round dropped (62 cells and 1100 with neighbours; route stopped with DRT-1231 in try 1 and ended with 82 faults in try 2; retries only below 50); functional round from setup -22.1 and hold +6.2: 41 cells changed and routed clean; scan nothing to repair
 top_route_12,amethyst_str,signoff,1.4,0,10.0,,0,,8d4baa0,signoff --record in place of make's own: SIGNOFF FAIL 26 checks pass; clocks (clock-pin slew at TT 138.6 ps on 41 pins) and electrical (11 pins up to 371.9 ps at SS) fail from the dropped ECO clock round; 0 of 7119 registers without a rising edge in shift; flat timing setup -62.1 ps at SS; flat core skew 148.5 ps at SS; SRAM lead 62.6 ps at FF
+top_route_13,amethyst_str,eco,,,,,241,,9ee3bb7,ECO stage on top_route_12's routed database: clock round with 61 lane nets repeated (137 repeaters) and 50 leaf copies (188 cells changed); route tries with the nets near the faults destroyed ended with 107 and 241 faults and stopped twice with DRT-1231; round dropped; stage stopped by hand; no sign-off
+top_route_14,amethyst_str,eco,,,,,107,,6a6da0d,same clock round; first try stopped with DRT-1231; second routed all 77872 signal and clock nets again from the guides in 30 min 11 s (peak 24.4 GB) and ended with 107 faults beside the new cells (0 in the routed stage without them); round dropped; stage stopped by hand; no sign-off
