@@ -78,3 +78,5 @@ top_route_12,amethyst_str,eco,5.0,0,10.1,,0,,8d4baa0,clock round dropped (62 cel
 top_route_12,amethyst_str,signoff,1.4,0,10.0,,0,,8d4baa0,signoff --record in place of make's own: SIGNOFF FAIL 26 checks pass; clocks (clock-pin slew at TT 138.6 ps on 41 pins) and electrical (11 pins up to 371.9 ps at SS) fail from the dropped ECO clock round; 0 of 7119 registers without a rising edge in shift; flat timing setup -62.1 ps at SS; flat core skew 148.5 ps at SS; SRAM lead 62.6 ps at FF
 top_route_13,amethyst_str,eco,,,,,241,,9ee3bb7,ECO stage on top_route_12's routed database: clock round with 61 lane nets repeated (137 repeaters) and 50 leaf copies (188 cells changed); route tries with the nets near the faults destroyed ended with 107 and 241 faults and stopped twice with DRT-1231; round dropped; stage stopped by hand; no sign-off
 top_route_14,amethyst_str,eco,,,,,107,,6a6da0d,same clock round; first try stopped with DRT-1231; second routed all 77872 signal and clock nets again from the guides in 30 min 11 s (peak 24.4 GB) and ended with 107 faults beside the new cells (0 in the routed stage without them); round dropped; stage stopped by hand; no sign-off
+top_route_15,amethyst_str,eco,5.6,0,10.0,,0,,a0bcefc,ECO without leaf cuts: clock round 138 cells (137 lane repeaters) routed clean in try 1; functional round from setup -51.0 (u_lane0/trk_ctl[2]) resized 9 and inserted 35 hold buffers and routed clean; scan nothing to repair
+top_route_15,amethyst_str,signoff,1.0,0,9.6,,0,,a0bcefc,signoff --record: SIGNOFF FAIL 26 checks pass; electrical fails only on its stale pending row (transition at SS now met); clocks open (clock-pin slew at TT 143.9 ps on 41 pins); 0 of 7119 registers without a rising edge in shift; flat setup -5.6 ps at SS and scan hold -1.2 ps at FF into lane 0 with no pin over its transition limit; flat core skew 149.4 ps at SS; SRAM lead 71.3 ps at FF

@@ -136,8 +136,9 @@ tree fails (core_clk skew 148.5 ps at SS and 117.1 ps at TT against 100 ps, inse
 SRAM lead 62.6 ps at FF, so R14 is met; converter clocks 22.1 ps and 200.2 ps); flat timing
 fails setup at SS by 62.1 ps (into ``u_lane0/u_interp_bank/phase_in[11]``), while hold is met
 flat at every corner in both modes (+9.7 ps func and +8.8 ps scan at FF, every register
-clocked). The scan flush and the power ratio were still running when these records were
-written, so they have no figure from this run.
+clocked). The scan flush, which finished after these records were first written, passes (20
+chains, no wrong bit); the power ratio did not finish before the session ended, so it has no
+figure from this run.
 
 ``make clock-table`` and ``make hold-report`` on this build wrote ``doc/clock_table.rst`` and
 ``doc/hold_closure.rst``: 0 of the lane's 4,878 and of the flat top's 26,623 register and SRAM

@@ -83,3 +83,62 @@ correlator and ring node lie 0.6 to 8 um from the 50 leaf-buffer copies (BUFx8 a
 among the same nets as in run top_route_12's round (``u_tracker/_03666_`` against ``net9233``
 at (322.1, 147.6) um in both). The clock round was dropped again and the stage stopped by hand
 in its functional round.
+
+Diagnostic: the clock round without the leaf cuts
+-------------------------------------------------
+
+To tell the two kinds of new cells apart, a session of our own ran the clock round of commit
+6a6da0d on the same routed database and parasitics, in a scratch folder, with the list of
+clock leaves to cut emptied after it was reported. It placed the 137 lane repeaters, took out
+the SRAM delay cell and inserted one buffer in repair (138 cells changed, 615 with their
+neighbours, 816 nets routed again), and its first try routed clean (0 violations after three
+iterations) in 19 minutes, with no DRT-1231. So the leaf-buffer copies are what the router could
+not place wires around, and the repeaters in the lanes' edge channel route. Commit a0bcefc takes
+the leaf cuts out of the ECO: the clock leaves over 60 ps at SS are only reported, and are to be
+cut in the tree stage, which needs a top rebuild.
+
+Run top_route_15: the ECO stage of commit a0bcefc
+-------------------------------------------------
+
+``make final-top`` on the same build redid the top's ECO, VT and final stages on commit a0bcefc
+(the lane's ECO stage ran again and copied its routed database, as above). The clock round
+changed the same 138 cells as the diagnostic session and routed clean in its first try. The
+functional round started from setup -51.0 ps at SS on ``u_lane0/trk_ctl[2]`` (the broadcast
+with six repeaters, two of them at the middle of stretches over 120 um) and -21.5 ps on the
+tracker's ``k1_low`` registers, resized 9 cells for setup (+5.6 ps in its own estimate) and
+inserted 35 hold buffers (+10.0 ps); 42 cells changed, 1,465 nets routed again, and the route
+ended clean in its second iteration. The shift round had nothing to repair. VT recovery swapped
+20,207 cells and made 15 faster for setup.
+
+``signoff run signoff/amethyst_str.toml -j 8 --record`` on that build and ``make -k -j2
+targets-top`` beside it:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*/SS: nothing fails under the pending row amethyst_str:electrical:slew/*/SS: remove the row
+   OPEN  clocks       11 of 13 items passed
+           fail slew/func/TT: 143.9 ps (at most 60), u_correlator/room[12]$_SDFF_PN0_/CLK; 41 of 7101 pins over
+   SIGNOFF FAIL amethyst_str (not signed off): 26 passed; failed: electrical; open: clocks
+
+So the transition limit at SS now passes (the drivers that missed it in run top_route_12 drive
+a repeater each), and the check fails only because the pending row written for it found nothing
+to hold; the row is gone since. Clock-pin slew at TT is still open, as expected with the leaf
+cuts out of the ECO. Setup is met at every corner in both modes (+1.0 ps at SS), hold too
+(+9.6 ps at FF func, +10.0 ps at FF scan); IR drop 1.53%, power 200.7 mW, 78,283 placed cells;
+0 of 7,119 register clock pins without a rising edge in shift at SS, TT and FF (the sign-off's
+``timing/scan/CORNER/sta.tsv``). The top's figures of this failing run are not recorded in
+``runs/signoff.csv``, which keeps release 1.0's.
+
+Target scripts: hold buffers 1.04% and SLVT 13.14% pass; the flat clock tree fails on core_clk
+skew as before (149.4 ps at SS, 117.8 ps at TT, 99.5 ps at FF; insertion 524.4 ps at SS), and the
+SRAMs lead their input registers by 71.3 ps at FF (R14 met). Flat timing: no pin over its
+transition limit in any mode or corner (74 at SS in run top_route_12), setup at SS -5.6 ps into
+``u_lane0/u_interp_bank/step_in[14]`` (-62.1 ps in run top_route_12; the broadcast now passes
+three repeaters to lane 0, and the functional round judges it only through the lane view's
+scalar constraint), and hold in scan at FF -1.2 ps at ``u_lane0/u_ring_reset_sync/stage[0]/D``
+(+8.8 ps in run top_route_12; not traced); every other figure is met. The scan flush and the
+power ratio were still running at the stop, so they have no figure from this run.
+
+What is next: cut the slow clock leaves in the top's tree stage, so that the ECO needs no leaf
+copies, and rebuild the top; trace the two flat misses into lane 0.

@@ -6,7 +6,7 @@ Amethyst-STR is the burst-mode symbol timing recovery of one upstream port of a 
 
 The routed top of run top_route_7, cells coloured by unit: four lanes in the south row, the nine regfiles and the ONU table in the north strip with the tracker (east), correlator (west), delay line, burst control and descriptor queue around them, and the converter-data port buffers in the rows under the lanes. Global-route congestion of the top: `doc/img/amethyst_str_congestion.png` (run top_route_5's global route, which runs 6 and 7 share); the routed lane by unit and its congestion: `doc/img/str_lane_routed.png` and `doc/img/str_lane_congestion.png` (run lane_route_4). All four are made by `make pictures` from the build's databases.
 
-**Status.** Release 1.0 (commit 368e8c9, run release_1.0) is signed off at both levels. Since then burst control searches a descriptor that comes up to 2048 clocks ahead of its burst and ends a burst once a lowered `MAX_LEN` applies (74ab78c, each with a bench case that fails on the earlier RTL), the scan SDCs of both levels hold shift on the scan flops and synchronizer muxes instead of the `scan_en` port, so that every register is clocked in shift (74ab78c, d99a8f9), `scan_en` has a port buffer (8d4baa0), and the integration notes state the register that port budgets count from. A clean-clone `make signoff` of commit 8d4baa0 rebuilt both levels: the lane (run lane_route_7) gives SIGNOFF PASS with 26 checks and passes every lane target, with 0 of its 4,878 registers without a rising clock edge in shift in the sign-off's own timing reports; the top (run top_route_12) meets setup and hold at every corner in both modes in its own sign-off and has 0 of its 7,119 register clock pins without a rising edge in shift, but gives SIGNOFF FAIL on two checks: clock-pin slew at TT (138.6 ps on 41 of 7,101 pins against 60 ps) and transition at SS (11 pins up to 371.9 ps against 320 ps). Both come from its ECO clock round, which cuts those clock leaves and sizes those drivers, and whose route did not converge, so the round was dropped. Flat timing of that run misses setup at SS by 62.1 ps into lane 0: one BUFx3 drives each tracker broadcast to three lanes over 240 um, so lane 0's first cell sees up to 627.6 ps at SS against its 320 ps limit, which the top's sign-off does not judge because the lane's views carry no transition limit on their inputs; flat timing now counts such pins and fails on them (4e7751b). Two restarts of the top from its ECO stage with lane-input repeaters in the clock round (runs top_route_13 and top_route_14, commits 9ee3bb7 and 6a6da0d) did not route either, even with the whole level routed again from its guides (107 faults beside the round's new cells, where the routed stage had none), so neither has a sign-off. The signed-off top is therefore still release 1.0's, and the next attempt moves the leaf cuts and lane-input buffering into the top's tree and repair stages, which needs a top rebuild. Run records: `runs/top_route_12.rst`, `runs/top_route_13.rst`.
+**Status.** Release 1.0 (commit 368e8c9, run release_1.0) is signed off at both levels. Since then burst control searches a descriptor that comes up to 2048 clocks ahead of its burst and ends a burst once a lowered `MAX_LEN` applies (74ab78c, each with a bench case that fails on the earlier RTL), the scan SDCs of both levels hold shift on the scan flops and synchronizer muxes instead of the `scan_en` port, so that every register is clocked in shift (74ab78c, d99a8f9), `scan_en` has a port buffer (8d4baa0), and the integration notes state the register that port budgets count from. A clean-clone `make signoff` of commit 8d4baa0 rebuilt both levels: the lane (run lane_route_7) gives SIGNOFF PASS with 26 checks and passes every lane target, with 0 of its 4,878 registers without a rising clock edge in shift in the sign-off's own timing reports. The top is not signed off on the present RTL. Its last run, top_route_15 (the top's ECO, VT and final stages of commit a0bcefc on that build), meets setup (+1.0 ps at SS) and hold (+9.6 ps) at every corner in both modes and the transition limit, with 0 of its 7,119 register clock pins without a rising edge in shift, but gives SIGNOFF FAIL: clock-pin slew at TT is open (143.9 ps on 41 of 7,101 pins against 60 ps), and the electrical check failed only on its pending row, which found nothing left to hold and is removed since. The slow clock leaves come from the top's tree stage; the ECO clock round used to cut them, but the copies of their buffers left route faults that no retry mended, even with the whole level routed again (runs top_route_12 to top_route_14), so the ECO now only reports them, and cutting them in the tree stage needs a top rebuild. Flat timing of run top_route_12 had missed setup at SS by 62.1 ps into lane 0, with 74 lane input pins over their transition limit: one buffer drove each tracker broadcast to three lanes over 240 um, which the top's sign-off does not judge because the lane's views carry no transition limit on their inputs. Flat timing now counts such pins (4e7751b), and the ECO clock round repeats those nets at each lane (9ee3bb7): in run top_route_15 no pin is over its limit, flat setup misses by 5.6 ps at SS and flat scan hold by 1.2 ps at FF, both into lane 0. The signed-off top is therefore still release 1.0's. Run records: `runs/top_route_12.rst`, `runs/top_route_13.rst` (runs top_route_13 to top_route_15).
 
 ## Targets and measured results
 
@@ -38,14 +38,14 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | top RTL comparison | proved or 64 random runs | outputs and 6,151 of 7,287 registers proved, 0 differences in 64 random runs | top_route_7 sign-off | met |
 | lane views in the top | the routed lane's LEF and Liberty | 0 differences | top_route_7 sign-off (macros) | met |
 | top core_clk port skew | 48 ps | 25.4 ps (SS) | top_route_7 sign-off | met |
-| top clock slew at TT | 60 ps | 47.3 ps (run top_route_5: 129.1 ps on 22 pins) | top_route_7 sign-off | met |
-| top transition at SS | 320 ps | 315.6 ps (run top_route_5: 328.0 ps) | top_route_7 sign-off | met |
+| top clock slew at TT | 60 ps | release 1.0: 47.3 ps; run top_route_15: 143.9 ps on 41 of 7,101 pins (run top_route_12: 138.6 ps) | top_route_7 and top_route_15 sign-offs | met in the release, open in top_route_15 |
+| top transition at SS | 320 ps | release 1.0: 315.6 ps; run top_route_15: met (run top_route_12: 371.9 ps on 11 pins) | top_route_7 and top_route_15 sign-offs | met |
 | hold buffers, share of cell area | 8% per level | lane 0.73%, top 0.86% | hold_buffer_share.tcl on lane_route_4 and top_route_7 | met |
 | SLVT share of cells | 28% | lane 0.57%, top 12.17% | slvt_share.tcl on lane_route_4 and top_route_7 | met |
-| core_clk flat, from the top pin | skew 100 ps, insertion 600 ps | release 1.0: skew 130.9 ps (SS), 98.8 ps (TT), 81.9 ps (FF), insertion 527.1 ps (SS); run top_route_12 (not signed off): 148.5, 117.1 and 98.8 ps, insertion 522.9 ps | clock_tree.tcl in release_1.0 and top_route_12 | skew missed at SS |
+| core_clk flat, from the top pin | skew 100 ps, insertion 600 ps | release 1.0: skew 130.9 ps (SS), 98.8 ps (TT), 81.9 ps (FF), insertion 527.1 ps (SS); run top_route_15 (not signed off): 149.4, 117.8 and 99.5 ps, insertion 524.4 ps | clock_tree.tcl in release_1.0 and top_route_15 | skew missed at SS |
 | forwarded clocks flat, from the top pin (SS) | skew 80 ps, insertion 350 ps | 20.0 ps, 199.2 ps | clock_tree.tcl on lane_route_4 and top_route_7 | met |
-| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | release 1.0: 38.7 ps at FF; run top_route_12: 62.6 ps at FF (92.6 at SS, 73.0 at TT) | clock_tree.tcl in release_1.0 and top_route_12 | missed in the release, met in top_route_12 |
-| flat timing across the hierarchy, SS / TT / FF | 0; no pin over its transition limit | release 1.0: func setup +2.6, +145.2, +217.5 ps, hold func +25.3 / +16.4 / +10.1 ps, scan +25.3 / +16.4 / +10.1 ps; run top_route_12: func setup -62.1, +172.5, +232.4 ps, hold func +15.9 / +16.5 / +9.7 ps, scan (every register clocked) +25.2 / +16.5 / +8.8 ps, and 74 pins over their transition limit at SS in func (up to 627.6 ps against 320 ps, lane inputs; counted by the script of 4e7751b on that run's databases); lane alone (run lane_route_7): 0 pins over in every mode and corner | flat_timing.tcl in release_1.0 and top_route_12 | met in the release (transitions not counted then); setup and transitions missed in top_route_12 |
+| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | release 1.0: 38.7 ps at FF; run top_route_15: 71.3 ps at FF (102.2 at SS, 82.0 at TT) | clock_tree.tcl in release_1.0 and top_route_15 | missed in the release, met in top_route_15 |
+| flat timing across the hierarchy, SS / TT / FF | 0; no pin over its transition limit | release 1.0: func setup +2.6, +145.2, +217.5 ps, hold func +25.3 / +16.4 / +10.1 ps, scan +25.3 / +16.4 / +10.1 ps; run top_route_12: func setup -62.1 ps at SS and 74 pins over their transition limit at SS in func (up to 627.6 ps against 320 ps, lane inputs; counted by the script of 4e7751b on that run's databases); run top_route_15: func setup -5.6 ps at SS, hold scan -1.2 ps at FF, every other figure met, no pin over its limit in any mode or corner; lane alone (run lane_route_7): met, no pin over | flat_timing.tcl in release_1.0, top_route_12 and top_route_15 | met in the release (transitions not counted then); missed in top_route_15 |
 | top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; 24.3% with a search window open (29.0 of 119.5 mW at TT; run top_route_1: 38.0%), 16.3% with no descriptor pending (19.5 mW) | scan_flush.py and power_ratio.tcl in release_1.0 (the no-descriptor run by the script of this commit on its databases) | flush met, power missed |
 
 Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up to detailed route), `runs/top_route_6.rst` (runs top_route_6 and top_route_7, the ECO stage on it) and `runs/top_route_8.rst` (the two mended measurements, runs top_route_8 and top_route_9, and the release run); earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
@@ -54,7 +54,7 @@ Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench (`tb/`, 12 runs, among them `desc_lead` and `max_len_cut` for the burst-control fixes), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), the lane's whole sign-off on the present RTL and SDCs (run lane_route_7), and release 1.0's sign-off of both levels. The scan SDCs clock every register in shift; the scan flops' D inputs are false paths in shift, proved from the kit's Liberty by `make scan-d-proof`, which CI runs. The integration notes give the port reference register of each clock with its arrival (`doc/integration.rst`, I/O timing).
 
-Open, each in `signoff/pending` with its figure and cause: the top's clock-pin slew at TT (`amethyst_str:clocks:slew/*/TT`, 138.6 ps against 60 ps) and transition at SS (`amethyst_str:electrical:slew/*/SS`, 371.9 ps against 320 ps) in run top_route_12, both from its dropped ECO clock round, whose route did not converge in runs top_route_13 and top_route_14 either; flat timing in run top_route_12 (`flat_timing_top`: setup -62.1 ps at SS into lane 0 and 74 lane-input pins over their transition limit, from tracker broadcasts that one buffer drives to three lanes; hold is met flat at every corner in both modes); the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 148.5 ps against 100 ps in run top_route_12, 130.9 ps in release 1.0; the SRAMs' clock lead of design review R14 is met there at 62.6 ps at FF); and the idle power with a search window open (`power_ratio_top`: 24.3% against 20% in release 1.0, not measured on run top_route_12; two further attempts are kept on branch `idle-power-next`, not laid out). Known weaknesses: the lane's timing views give each input a scalar setup and hold constraint made at an ideal edge and no transition limit, so the top's sign-off and repair see neither a slow edge at a lane pin nor its cost (flat timing does); scan capture cycles across the converter-to-core domains are not timed by any mode.
+Open, each in `signoff/pending` with its figure and cause: the top's clock-pin slew at TT (`amethyst_str:clocks:slew/*/TT`, 143.9 ps against 60 ps in run top_route_15), from clock leaves that the tree stage leaves over 60 ps at SS and that the ECO no longer cuts; flat timing in run top_route_15 (`flat_timing_top`: setup -5.6 ps at SS and scan hold -1.2 ps at FF, both into lane 0); the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 149.4 ps against 100 ps in run top_route_15, 130.9 ps in release 1.0; the SRAMs' clock lead of design review R14 is met there at 71.3 ps at FF); and the idle power with a search window open (`power_ratio_top`: 24.3% against 20% in release 1.0, not measured on runs top_route_12 or top_route_15; two further attempts are kept on branch `idle-power-next`, not laid out). Known weaknesses: the lane's timing views give each input a scalar setup and hold constraint made at an ideal edge and no transition limit, so the top's sign-off and repair see neither a slow edge at a lane pin nor its cost (flat timing does); scan capture cycles across the converter-to-core domains are not timed by any mode; the top's scan flush passed on run top_route_12 (20 chains, no wrong bit) and was still running on run top_route_15 at the stop.
 
 Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (last run on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files; the hand-off respin of release 1.1 waits for the open items above). `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` and `doc/hold_closure.rst` by `make hold-report`, both generated from runs lane_route_7 and top_route_12 under the present scan SDC (0 registers without a rising edge in shift at each level), a build whose top is not signed off.
 
@@ -79,7 +79,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 - `scripts/check_floorplan.tcl`, which holds the placed lane and the flow's settings to the floorplan and scan targets.
 - `make scan-d-proof`, which proves from every SEQ Liberty file of the flow that an SDFH flop never captures D with SE at 1 (the reason for the scan SDCs' false path to D), and fails on the bad cells in `tests/cases/scan_d_proof`.
 
-A clean clone passed in 19 minutes 9 seconds at commit 6a6da0d while the top's ECO route (run top_route_14) shared the machine, in 17 minutes 47 seconds at commit 8d4baa0 while run top_route_12 did, and in 14 minutes 42 seconds at commit 7f16ac4 with the machine otherwise idle. `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
+A clean clone passed in 14 minutes 18 seconds at commit a0bcefc and in 19 minutes 9 seconds at commit 6a6da0d while the top's ECO (runs top_route_15 and top_route_14) shared the machine, in 17 minutes 47 seconds at commit 8d4baa0 while run top_route_12 did, and in 14 minutes 42 seconds at commit 7f16ac4 with the machine otherwise idle. `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
 
 Tools the project needs, all on the `chip` machine: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, and Python 3.11 with numpy for the model.
 
