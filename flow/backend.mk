@@ -17,7 +17,7 @@ final-top: $(TOP)/6_final.gds
 
 # build folder, design, views of the level's macros
 define backend_rules
-$(1)/5_1_cts.odb: $(call stamp,$(1)/4_place.odb $(3) flow/cts.tcl $(wildcard flow/$(2)/cts_extra.tcl) flow/libraries.tcl constraints/$(2).func.sdc)
+$(1)/5_1_cts.odb: $(call stamp,$(1)/4_place.odb $(3) flow/cts.tcl $(wildcard flow/$(2)/cts_extra.tcl) $(if $(4),flow/lane_repeaters.tcl) flow/libraries.tcl constraints/$(2).func.sdc)
 	$$(call backend_stage,$(1),$(2),flow/cts.tcl,5_1_cts.log)
 
 # Functional repair first, then hold of the shift paths on its result.
@@ -34,7 +34,7 @@ $(1)/6_2_route.odb: $(call stamp,$(1)/6_1_groute.odb $(3) flow/route.tcl flow/co
 # Functional round first, then hold of the shift paths on its result. Each round extracts in a
 # session of its own, since extraction drops the router's patches from the database. Where the
 # fourth argument is 1 (the top), a clock round comes first (see flow/eco.tcl).
-$(1)/6_3_eco.odb: $(call stamp,$(1)/6_2_route.odb $(3) flow/eco.tcl flow/corners.tcl constraints/$(2).func.sdc constraints/$(2).scan.sdc)
+$(1)/6_3_eco.odb: $(call stamp,$(1)/6_2_route.odb $(3) flow/eco.tcl $(if $(4),flow/lane_repeaters.tcl) flow/corners.tcl constraints/$(2).func.sdc constraints/$(2).scan.sdc)
 	$(if $(4),$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_clock_extract.log,ECO_CLOCK=1 MODE=clock STEP=extract))
 	$(if $(4),$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_clock.log,ECO_CLOCK=1 MODE=clock STEP=repair))
 	$$(call backend_stage,$(1),$(2),flow/eco.tcl,6_3_eco_func_extract.log,ECO_CLOCK=$(4) MODE=func STEP=extract)

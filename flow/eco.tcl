@@ -87,25 +87,15 @@ if {$mode eq "clock"} {
 # above sees a slow edge at a lane pin. On run top_route_12 one BUFx3 drove each broadcast
 # net from the tracker to lanes 2, 1 and 0 over 240 um: 63 lane pins saw more than 320 ps at SS
 # (up to 627 ps), and flat timing missed setup by 62.1 ps through the first cell behind one of
-# them. The lane was closed with a BUFx2 at each input, whose edge at the pin is under 50 ps,
-# so every signal net whose edge at a lane pin is over 150 ps at SS is repeated below.
+# them. The lane was closed with a BUFx2 at each input, whose edge at the pin is under 50 ps.
+# The top's tree stage repeats every net over 80 ps at SS on placement parasitics; here every
+# signal net whose edge at a lane pin is still over 150 ps at SS on the extracted wires is
+# repeated below.
 set lane_nets {}
 if {$mode eq "clock"} {
+  source flow/lane_repeaters.tcl
   set lane_slew_limit 150.0
-  foreach lane [get_cells -filter "ref_name == str_lane" *] {
-    foreach pin [get_pins -of_objects $lane -filter "direction == input"] {
-      if {[get_property $pin is_clock]} continue
-      set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew <= $lane_slew_limit} continue
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[$net getSigType] ne "SIGNAL"} continue
-      if {![dict exists $lane_nets [$net getName]] || [dict get $lane_nets [$net getName]] < $slew} {
-        dict set lane_nets [$net getName] $slew
-      }
-    }
-  }
+  set lane_nets [lane_nets_over $lane_slew_limit]
   puts [format "eco: %d nets into lane pins over %.0f ps at SS" [dict size $lane_nets] $lane_slew_limit]
 }
 
@@ -260,101 +250,8 @@ if {$mode eq "clock"} {
     dict set clock_nets [$input getName] $input
     puts "eco: $name taken out"
   }
-  # Lane inputs over the limit: the lanes on the net are taken in order of distance from its
-  # driver, and each gets a repeater at its edge beside its pins, which drives them and the
-  # next lane's repeater; a stretch longer than 120 um gets one more repeater at its middle.
-  # The driver keeps the net's other loads. So no wire runs more than about 120 um (lane pitch
-  # 98 um) without a repeater, and each lane pin hangs on a short wire.
-  set units [$block getDbUnitsPerMicron]
-  set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-  if {$repeater_master eq "NULL"} {
-    error "eco: no BUFx4f_ASAP7_75t_L master"
-  }
-  set repeaters 0
-  proc eco_repeat {block master net x y name} {
-    set cell [odb::dbInst_create $block $master $name]
-    set out [odb::dbNet_create $block ${name}_net]
-    $out setSigType SIGNAL
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $out
-    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $cell setPlacementStatus PLACED
-    return $out
-  }
-  dict for {name slew} $lane_nets {
-    set net [$block findNet $name]
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      puts "eco: lane net $name has no cell driver and is left as it is"
-      continue
-    }
-    set dbox [[$driver getInst] getBBox]
-    set px [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
-    set py [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
-    # the net's lane pins, by lane: one repeater a lane, beside the middle of its pins
-    set lanes {}
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver || [[[$iterm getInst] getMaster] getName] ne "str_lane"} continue
-      set pbox [$iterm getBBox]
-      set lbox [[$iterm getInst] getBBox]
-      set x [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
-      set y [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
-      # just outside the lane's edge nearest the pin
-      set edges [list [list [expr {$y - [$lbox yMin]}] $x [expr {[$lbox yMin] - $units}]] \
-                      [list [expr {[$lbox yMax] - $y}] $x [expr {[$lbox yMax] + $units}]] \
-                      [list [expr {$x - [$lbox xMin]}] [expr {[$lbox xMin] - $units}] $y] \
-                      [list [expr {[$lbox xMax] - $x}] [expr {[$lbox xMax] + $units}] $y]]
-      lassign [lindex [lsort -integer -index 0 $edges] 0] -> ex ey
-      dict lappend lanes [[$iterm getInst] getName] [list $iterm $ex $ey]
-    }
-    set loads {}
-    dict for {lane pins} $lanes {
-      set sx 0
-      set sy 0
-      set iterms {}
-      foreach pin $pins {
-        lassign $pin iterm ex ey
-        lappend iterms $iterm
-        incr sx $ex
-        incr sy $ey
-      }
-      set ex [expr {$sx / [llength $pins]}]
-      set ey [expr {$sy / [llength $pins]}]
-      lappend loads [list [expr {abs($ex - $px) + abs($ey - $py)}] $iterms $ex $ey]
-    }
-    set loads [lsort -integer -index 0 $loads]
-    set current $net
-    set count 0
-    set pin_count 0
-    for {set i 0} {$i < [llength $loads]} {incr i} {
-      lassign [lindex $loads $i] -> iterms ex ey
-      incr pin_count [llength $iterms]
-      if {abs($ex - $px) + abs($ey - $py) > 120 * $units} {
-        incr repeaters
-        incr count
-        set current [eco_repeat $block $repeater_master $current [expr {($ex + $px) / 2}] \
-                       [expr {($ey + $py) / 2}] eco_lane_repeater_$repeaters]
-      }
-      incr repeaters
-      incr count
-      set current [eco_repeat $block $repeater_master $current $ex $ey eco_lane_repeater_$repeaters]
-      foreach later [lrange $loads $i end] {
-        foreach pin [lindex $later 1] {
-          $pin disconnect
-          $pin connect $current
-        }
-      }
-      set px $ex
-      set py $ey
-    }
-    puts [format "eco: lane net %s, %.1f ps at SS, %d repeaters for %d pins in %d lanes" $name $slew \
-            $count $pin_count [llength $loads]]
-  }
+  # Lane inputs over the limit get repeaters at each lane (flow/lane_repeaters.tcl).
+  set repeaters [repeat_lane_nets $block $lane_nets [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] eco_ eco]
   puts "eco: $repeaters lane input repeaters"
   # signal slew, capacitance and fanout
   repair_design -slew_margin 5 -cap_margin 5
