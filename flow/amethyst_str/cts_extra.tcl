@@ -5,13 +5,17 @@
 # 116 um, although the clustering asks for 30 um (run top_route_15: 16 leaves over 60 ps at SS
 # once routed, up to 141.8 ps on a squelch clock leaf, and 41 clock pins over the 60 ps slew
 # limit at TT). Cutting them in the routed ECO left shorts beside the copies that no route
-# mended, so they are cut here, before anything is routed. Every clock net that reaches a
-# register or clock gate clock pin and whose slowest sink sees more than 45 ps at SS (placement
-# parasitics) has its sinks halved along the longer side of their box until each part spans
-# 30 um at most. The part nearest the leaf buffer keeps it; each other part gets a copy of the
-# buffer at its centroid, fed from the leaf buffer's input net. A second pass takes any leaf
-# still over the limit. The parts come out earlier than the leaf was; the padding below brings
-# them back to the mean.
+# mended, so they are cut here, before anything is routed. Every clock net driven by a buffer
+# or inverter whose slowest sink sees more than 50 ps at SS (placement parasitics) is taken:
+# - a leaf (no sink drives the tree further; the builder's dummy loads drive nothing) has its
+#   sinks halved along the longer side of their box until each part spans 30 um at most. The
+#   part nearest the leaf buffer keeps it, and the buffer moves to that part's centroid when it
+#   lies more than 20 um away; each other part gets a copy of the buffer at its centroid, fed
+#   from the leaf buffer's input net. The parts come out earlier than the leaf was; the padding
+#   below brings them back to the mean.
+# - a trunk keeps its sinks and takes a BUFx16f driver: cut like a leaf, a trunk's wire moved
+#   to the net above it and every register came later (a trial on run top_route_15's tree).
+# A second pass takes any net still over the limit.
 proc leaf_parts {sinks limit} {
   set x0 1e18
   set y0 1e18
