@@ -482,7 +482,8 @@ puts "cts: [dict size $lane_nets] nets into lane pins over 80 ps at SS, $repeate
 # top_route_15, scan_in[3] reached lane 0's reset synchronizer through the port buffer alone),
 # and flat timing missed hold there by 1.2 ps at FF where the top's sign-off over the lane's
 # views kept at least 9.6 ps: the views under-state the hold need at these pins. Shift has
-# 10 ns of setup, so each scan input net into a lane takes a hold delay cell beside the lane pin.
+# 10 ns of setup, so each scan input port that drives a lane pin directly (the far lanes' scan
+# inputs already pass the placer's wire buffers) takes a hold delay cell beside the lane pin.
 set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set hold_cells 0
 foreach bterm [$block getBTerms] {
