@@ -4,6 +4,24 @@ set build build/flow_$design
 set platform /opt/orfs/flow/platforms/asap7
 read_db $build/6_4_vt.odb
 
+# net names apart from instance names
+# A net named like an instance makes the Verilog netlist unreadable (yosys: "Failed to detect
+# width for identifier"). The top's tree stage of commit b6f49a0 named the nets of its scan-input
+# hold cells like the cells, so any such net takes the suffix _net here.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL"} {
+    append new_name _
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # fill
 # Fillers only: decap cells placed after routing can break spacing to the wires. The placer
 # fills the gap beside each cell with fillers of that cell's flavour, so all three are listed.

@@ -493,7 +493,7 @@ foreach bterm [$block getBTerms] {
     if {[[[$iterm getInst] getMaster] getName] ne "str_lane"} continue
     lassign [$iterm getAvgXY] -> x y
     set cell [odb::dbInst_create $block $hold_master scan_in_hold_$hold_cells]
-    set delayed [odb::dbNet_create $block scan_in_hold_$hold_cells]
+    set delayed [odb::dbNet_create $block scan_in_hold_${hold_cells}_net]
     $delayed setSigType SIGNAL
     $iterm disconnect
     $iterm connect $delayed
