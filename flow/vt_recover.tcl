@@ -383,6 +383,49 @@ dict for {name cell} $candidates {
 }
 puts "vt_recover: $slew_back cells put back for their slew"
 
+# port registers near their mean
+# The sign-off holds every register on a port path within 5% of the period (48 ps) of the
+# registers' mean clock arrival, at every corner. At the top, where the tree stage cuts and pads
+# clock leaves, one such register came 48.0 ps after the mean at SS (run top_route_16:
+# u_burst_ctl/g_lane[3].start, whose scan input is a port). Where a register on a port path
+# arrives more than 44 ps after their mean at SS, the buffer that drives its clock pin goes one
+# flavour faster, which moves no wire; the scan session below checks it with the other swaps.
+if {$design eq "amethyst_str"} {
+  set port_registers [concat \
+    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+  set clock_pins {}
+  foreach register $port_registers {
+    if {![string match *_ASAP7_75t_* [get_property $register ref_name]]} continue
+    foreach pin [get_pins -quiet -of_objects $register -filter "is_clock == 1"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        dict set clock_pins [get_full_name $pin] $arrival
+      }
+    }
+  }
+  if {[dict size $clock_pins] == 0} {
+    fail "no register on a port path found"
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}[dict values $clock_pins]] / [dict size $clock_pins]}]
+  set port_speedups 0
+  dict for {name arrival} $clock_pins {
+    if {$arrival - $port_mean <= 44.0} continue
+    set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set db_inst [$driver getInst]
+    set master [[$db_inst getMaster] getName]
+    if {![regexp {^(BUF\w+_ASAP7_75t_)(R|L)$} $master -> base flavour]} continue
+    set faster [[ord::get_db] findMaster $base[expr {$flavour eq "R" ? "L" : "SL"}]]
+    $db_inst swapMaster $faster
+    dict set speedups [$db_inst getName] $db_inst
+    incr port_speedups
+    puts [format "vt_recover: %s %.1f ps after the port registers' mean (%.1f ps, %d registers), its clock driver %s to %s" \
+            $name [expr {$arrival - $port_mean}] $port_mean [dict size $clock_pins] [$db_inst getName] [$faster getName]]
+  }
+  puts "vt_recover: $port_speedups clock drivers of port registers made faster"
+}
+
 # scan check
 # Cells that the scan session names go back to their first flavour, and the check runs
 # again on the rest.
