@@ -77,7 +77,7 @@ top's own session, where the lanes and SRAMs are macros), and flat timing picks 
 register. The converter clocks reach no top register, so their budgets count from the edge at
 the pin.
 
-.. list-table:: Port references in the sign-off of run top_route_12 (commit 8d4baa0)
+.. list-table:: Port references in the sign-off of run top_route_16 (commits b6f49a0 to f1a29b2)
    :header-rows: 1
    :widths: 14 8 56 22
 
@@ -87,40 +87,40 @@ the pin.
      - arrival (ps)
    * - ``core_clk``
      - SS
-     - ``u_correlator/g_lane[3].previous_word[3]$_SDFF_PN0_/CLK``
-     - 426.2
+     - ``u_correlator/g_lane[0].lane_sum[10][3]$_SDFF_PN0_/CLK``
+     - 470.2
    * - ``core_clk``
      - TT
-     - ``g_raw[0].raw_register[129]$_SDFF_PN0_/CLK``
-     - 316.1
+     - ``u_correlator/g_lane[1].lane_sum[2][2]$_SDFF_PN0_/CLK``
+     - 350.2
    * - ``core_clk``
      - FF
-     - ``u_correlator/g_lane[0].lane_sum[19][5]$_SDFF_PN0_/CLK``
-     - 254.6
+     - ``u_correlator/g_lane[1].half_best[0][6]$_SDFF_PN0_/CLK``
+     - 283.2
    * - ``ring_clk``
      - SS
-     - ``ring_out_data[0]$_SDFF_PN0_/CLK``
-     - 417.5
+     - ``u_ring_reset_sync/stage[2]$_DFF_PN0_/CLK``
+     - 440.2
    * - ``ring_clk``
      - TT
      - ``u_ring_reset_sync/stage[2]$_DFF_PN0_/CLK``
-     - 311.1
+     - 326.9
    * - ``ring_clk``
      - FF
-     - ``u_ring_node/reg_wdata[6]$_DFFE_PP_/CLK``
-     - 251.7
+     - ``u_ring_node/reg_wdata[2]$_DFFE_PP_/CLK``
+     - 263.8
    * - ``scan_clk``
      - SS
-     - ``u_top_regs/cfg_meas_noise[9]$_SDFFE_PN0P_/CLK``
-     - 426.1
+     - ``u_delay_line/g_macro[8].read_address[1]$_DFF_P_/CLK``
+     - 470.0
    * - ``scan_clk``
      - TT
-     - ``u_delay_line/g_macro[7].write_data[11]$_SDFF_PN0_/CLK``
-     - 316.1
+     - ``u_correlator/g_lane[1].half_best[1][2]$_SDFF_PN0_/CLK``
+     - 350.1
    * - ``scan_clk``
      - FF
-     - ``g_raw[0].raw_register[85]$_SDFF_PN0_/CLK``
-     - 254.5
+     - ``u_tracker/u_riccati/pred_a[24]$_SDFFE_PN0P_/CLK``
+     - 283.1
 
 The sign-off times each corner in a session of its own and picks the reference there, so the
 register differs by corner. An arrival is the midpoint of the earliest and latest arrival at
@@ -292,15 +292,12 @@ Open items
 
 The sign-off's pending list is the reference for what is open, with each item's figure from its
 run. Release 1.0 (run release_1.0, the clean-clone build of commit 368e8c9) signs off both levels.
-On the present RTL and SDCs (commit 8d4baa0) the lane is signed off (run lane_route_7), and the
-top (run top_route_12) meets setup and hold at every corner in both modes and clocks every
-register in shift, but misses clock-pin slew at TT (138.6 ps on 41 pins against 60 ps) and
-transition at SS (11 pins up to 371.9 ps against 320 ps), because its ECO clock round was
-dropped. Flat timing of that run misses setup at SS by 62.1 ps into lane 0 and finds 74 lane
-input pins over their 320 ps transition limit at SS (tracker broadcasts that one buffer drives to
-three lanes), and the core clock's skew from the top pin stays open (148.5 ps at SS against 100 ps; the SRAMs' lead of design
-review R14 is met at 62.6 ps at FF). The idle power stays open (24.3% against 20% in the
-release).
+On the present RTL and SDCs the lane is signed off (run lane_route_7, commit 8d4baa0) and so is
+the top (run top_route_16: tree stage of commit b6f49a0, VT stage of d01c531, finish of f1a29b2),
+with every register clocked in shift. Flat timing across the hierarchy is met in both modes at
+every corner with no pin over its transition limit, and the core clock's skew from the top pin is
+85.8 ps at SS (insertion 530.6 ps; the SRAMs' lead of design review R14 69.3 ps at FF). The idle
+power stays open (24.1% against 20%).
 
 What the views do not model
 ---------------------------

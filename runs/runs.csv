@@ -80,3 +80,10 @@ top_route_13,amethyst_str,eco,,,,,241,,9ee3bb7,ECO stage on top_route_12's route
 top_route_14,amethyst_str,eco,,,,,107,,6a6da0d,same clock round; first try stopped with DRT-1231; second routed all 77872 signal and clock nets again from the guides in 30 min 11 s (peak 24.4 GB) and ended with 107 faults beside the new cells (0 in the routed stage without them); round dropped; stage stopped by hand; no sign-off
 top_route_15,amethyst_str,eco,5.6,0,10.0,,0,,a0bcefc,ECO without leaf cuts: clock round 138 cells (137 lane repeaters) routed clean in try 1; functional round from setup -51.0 (u_lane0/trk_ctl[2]) resized 9 and inserted 35 hold buffers and routed clean; scan nothing to repair
 top_route_15,amethyst_str,signoff,1.0,0,9.6,,0,,a0bcefc,signoff --record: SIGNOFF FAIL 26 checks pass; electrical fails only on its stale pending row (transition at SS now met); clocks open (clock-pin slew at TT 143.9 ps on 41 pins); 0 of 7119 registers without a rising edge in shift; flat setup -5.6 ps at SS and scan hold -1.2 ps at FF into lane 0 with no pin over its transition limit; flat core skew 149.4 ps at SS; SRAM lead 71.3 ps at FF
+top_route_16,amethyst_str,cts,-135.7,-9642.5,,,,58703,b6f49a0,tree stage on top_route_12's placed top: 31 slow clock nets cut (64 buffer copies) and 9 trunk drivers made BUFx16f; 10 gates and leaf buffers fed higher; 40 register groups padded (45 BUFx4); 4 root delay buffers (core registers' mean 484.4 ps at SS); top registers 453.8 to 541.8 ps from the pin at SS (placement parasitics); slowest register clock pin 52.8 ps; 212 lane nets repeated (283 BUFx4f); 8 scan-input hold cells
+top_route_16,amethyst_str,repair,15.0,0,10.0,,,58829,b6f49a0,SS and FF placement parasitics; scan hold 10.0
+top_route_16,amethyst_str,groute,-10.43,-12.21,9.43,0,,58907,b6f49a0,no overflow (20.13% of resources); setup and hold after the global-route repair
+top_route_16,amethyst_str,route,,,,0,0,,b6f49a0,detailed route 39 min 32 s on 8 threads (peak 22.9 GB) and 0 violations
+top_route_16,amethyst_str,eco,4.9,0,9.8,,0,,b6f49a0,clock round: no pin over its slew limit, no lane net over 150 ps, no clock leaf over 60 ps at SS; 3 SRAM delay cells out; functional round from setup -3.6 and hold -1.8 (99 cells, 2199 nets routed again, clean); scan nothing to repair; VT 19879 cells swapped
+top_route_16,amethyst_str,vt,4.9,0,9.8,,,,d01c531,VT stage again with the port-register step: two clock leaf buffers (clkbuf_split_8 for u_burst_ctl/g_lane[3].start at 52.6 ps and clkbuf_leaf_13_core_clk_regs at 45.0 ps after the port registers' mean at SS) LVT to SLVT; finish renamed 8 nets
+top_route_16,amethyst_str,signoff,4.9,0,5.1,,0,,f1a29b2,signoff --record: SIGNOFF PASS 28 checks; clock-pin slew at TT 55.8 ps; port skew 40.7 ps at SS; IR 1.53%; 201.0 mW; 0 of 7119 registers without a rising edge in shift; flat timing met (setup +4.9 ps at SS; hold +5.1 ps func FF and +5.8 ps scan FF; no pin over its transition limit); flat core skew 85.8 ps at SS (insertion 530.6 ps); SRAM lead 69.3 ps at FF; idle power 24.1% and scan flush 20 chains on the first final database

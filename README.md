@@ -4,9 +4,9 @@ Amethyst-STR is the burst-mode symbol timing recovery of one upstream port of a 
 
 ![Routed top](doc/img/amethyst_str_routed.png)
 
-The routed top of run top_route_7, cells coloured by unit: four lanes in the south row, the nine regfiles and the ONU table in the north strip with the tracker (east), correlator (west), delay line, burst control and descriptor queue around them, and the converter-data port buffers in the rows under the lanes. Global-route congestion of the top: `doc/img/amethyst_str_congestion.png` (run top_route_5's global route, which runs 6 and 7 share); the routed lane by unit and its congestion: `doc/img/str_lane_routed.png` and `doc/img/str_lane_congestion.png` (run lane_route_4). All four are made by `make pictures` from the build's databases.
+The routed top of run top_route_16, cells coloured by unit: four lanes in the south row, the nine regfiles and the ONU table in the north strip with the tracker (east), correlator (west), delay line, burst control and descriptor queue around them, and the converter-data port buffers in the rows under the lanes. Global-route congestion of the top: `doc/img/amethyst_str_congestion.png` (run top_route_16); the routed lane by unit and its congestion: `doc/img/str_lane_routed.png` and `doc/img/str_lane_congestion.png` (run lane_route_4). All four are made by `make pictures` from the build's databases.
 
-**Status.** Release 1.0 (commit 368e8c9, run release_1.0) is signed off at both levels. Since then burst control searches a descriptor that comes up to 2048 clocks ahead of its burst and ends a burst once a lowered `MAX_LEN` applies (74ab78c, each with a bench case that fails on the earlier RTL), the scan SDCs of both levels hold shift on the scan flops and synchronizer muxes instead of the `scan_en` port, so that every register is clocked in shift (74ab78c, d99a8f9), `scan_en` has a port buffer (8d4baa0), and the integration notes state the register that port budgets count from. A clean-clone `make signoff` of commit 8d4baa0 rebuilt both levels: the lane (run lane_route_7) gives SIGNOFF PASS with 26 checks and passes every lane target, with 0 of its 4,878 registers without a rising clock edge in shift in the sign-off's own timing reports. The top is not signed off on the present RTL. Its last run, top_route_15 (the top's ECO, VT and final stages of commit a0bcefc on that build), meets setup (+1.0 ps at SS) and hold (+9.6 ps) at every corner in both modes and the transition limit, with 0 of its 7,119 register clock pins without a rising edge in shift, but gives SIGNOFF FAIL: clock-pin slew at TT is open (143.9 ps on 41 of 7,101 pins against 60 ps), and the electrical check failed only on its pending row, which found nothing left to hold and is removed since. The slow clock leaves come from the top's tree stage; the ECO clock round used to cut them, but the copies of their buffers left route faults that no retry mended, even with the whole level routed again (runs top_route_12 to top_route_14), so the ECO now only reports them, and cutting them in the tree stage needs a top rebuild. Flat timing of run top_route_12 had missed setup at SS by 62.1 ps into lane 0, with 74 lane input pins over their transition limit: one buffer drove each tracker broadcast to three lanes over 240 um, which the top's sign-off does not judge because the lane's views carry no transition limit on their inputs. Flat timing now counts such pins (4e7751b), and the ECO clock round repeats those nets at each lane (9ee3bb7): in run top_route_15 no pin is over its limit, flat setup misses by 5.6 ps at SS and flat scan hold by 1.2 ps at FF, both into lane 0. The signed-off top is therefore still release 1.0's. Run records: `runs/top_route_12.rst`, `runs/top_route_13.rst` (runs top_route_13 to top_route_15).
+**Status.** Both levels are signed off on the present RTL and SDCs. Since release 1.0 (commit 368e8c9, run release_1.0) burst control searches a descriptor that comes up to 2048 clocks ahead of its burst and ends a burst once a lowered `MAX_LEN` applies (74ab78c, each with a bench case that fails on the earlier RTL), the scan SDCs of both levels hold shift on the scan flops and synchronizer muxes instead of the `scan_en` port, so that every register is clocked in shift (74ab78c, d99a8f9), `scan_en` has a port buffer (8d4baa0), and the integration notes state the register that port budgets count from, per corner. The lane (run lane_route_7, a clean-clone build of commit 8d4baa0) gives SIGNOFF PASS with 26 checks. The top (run top_route_16, rebuilt from its tree stage on that build: tree stage of commit b6f49a0, VT stage of d01c531, finish of f1a29b2) gives SIGNOFF PASS with 28 checks, with 0 of its 7,119 register clock pins without a rising edge in shift; its tree stage now cuts slow clock leaves, feeds late gated groups from higher up their branch, pads early registers and repeats lane inputs before any repair or route (`runs/top_route_16.rst`), so the flat core skew from the top pin is 85.8 ps at SS (target 100 ps, met; 130.9 ps in release 1.0), flat timing is met in both modes at every corner with no pin over its transition limit, and clock-pin slew at TT is 55.8 ps. Open: the idle power (24.1% against 20%). Run records: `runs/top_route_16.rst`, and `runs/top_route_12.rst` and `runs/top_route_13.rst` for the runs between.
 
 ## Targets and measured results
 
@@ -14,11 +14,11 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| bench, 12 runs | BENCH PASS | 12 of 12 pass at both levels | top_route_7 sign-off | met |
-| valid symbols per lane per 1000 clocks | 11,990 to 12,010 | 12,000 | top_route_7 sign-off | met |
-| mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | top_route_7 sign-off | met |
+| bench, 12 runs | BENCH PASS | bench check 20 of 20 items at the top (12 of 12 runs at both levels in release 1.0) | top_route_16 sign-off | met |
+| valid symbols per lane per 1000 clocks | 11,990 to 12,010 | 12,000 | top_route_16 sign-off | met |
+| mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 14 of 20 (70%) | top_route_16 sign-off | met |
 | mutants, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane_route_4 sign-off | met |
-| coverage, top, lines and branches | 90% | 96.4%, 95.3% | signoff coverage on a7e9ea6 | met |
+| coverage, top, lines and branches | 90% | 96.7%, 95.5% | top_route_16 sign-off | met |
 | lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, with `--record` (the first sign-off of the run failed only `record`: the D false path of the scan SDC moves the timed and excepted endpoint counts) | lane_route_7 | met |
 | lane setup slack, SS / TT / FF | 0 | +15.4, +134.0, +192.0 ps (func) | lane_route_7 sign-off | met |
 | lane hold slack, func / scan, worst corner | 0 | +9.7 ps, +9.7 ps (FF) | lane_route_7 sign-off | met |
@@ -29,34 +29,34 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | lane core_clk skew, insertion (SS) | 100 ps, 600 ps | 24.5 ps, 257.4 ps | clock_tree.tcl on lane_route_7 | met |
 | lane idle over full-load power | 20% | 17.1% | power_ratio.tcl on lane_route_7 | met |
 | lane scan chains flush | every chain | 4 chains, no wrong bit | scan_flush.py on lane_route_7 | met |
-| top cells of its own | plan 72,000, limit 1.5 x 72,000 | 72,094 after synthesis | top_route_7 sign-off | met |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (release_1.0 and top_route_7); `--release` SIGNOFF PASS, 29 checks (release_1.0; 30 on top_route_7, where the lock check applied) | release_1.0 | met |
-| top setup slack, SS / TT / FF | 0 | +6.5, +145.2, +217.5 ps | top_route_7 sign-off | met |
-| top hold slack, SS / TT / FF | 0 | func +25.3, +16.4, +10.1 ps; scan +25.3, +15.2, +6.5 ps | top_route_7 sign-off | met |
-| top static IR drop | 2% | 1.47% VDD, 1.11% VSS | top_route_7 sign-off | met |
-| top DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass (lanes traced to their pins) | top_route_7 sign-off | met |
-| top RTL comparison | proved or 64 random runs | outputs and 6,151 of 7,287 registers proved, 0 differences in 64 random runs | top_route_7 sign-off | met |
-| lane views in the top | the routed lane's LEF and Liberty | 0 differences | top_route_7 sign-off (macros) | met |
-| top core_clk port skew | 48 ps | 25.4 ps (SS) | top_route_7 sign-off | met |
-| top clock slew at TT | 60 ps | release 1.0: 47.3 ps; run top_route_15: 143.9 ps on 41 of 7,101 pins (run top_route_12: 138.6 ps) | top_route_7 and top_route_15 sign-offs | met in the release, open in top_route_15 |
-| top transition at SS | 320 ps | release 1.0: 315.6 ps; run top_route_15: met (run top_route_12: 371.9 ps on 11 pins) | top_route_7 and top_route_15 sign-offs | met |
-| hold buffers, share of cell area | 8% per level | lane 0.73%, top 0.86% | hold_buffer_share.tcl on lane_route_4 and top_route_7 | met |
-| SLVT share of cells | 28% | lane 0.57%, top 12.17% | slvt_share.tcl on lane_route_4 and top_route_7 | met |
-| core_clk flat, from the top pin | skew 100 ps, insertion 600 ps | release 1.0: skew 130.9 ps (SS), 98.8 ps (TT), 81.9 ps (FF), insertion 527.1 ps (SS); run top_route_15 (not signed off): 149.4, 117.8 and 99.5 ps, insertion 524.4 ps | clock_tree.tcl in release_1.0 and top_route_15 | skew missed at SS |
-| forwarded clocks flat, from the top pin (SS) | skew 80 ps, insertion 350 ps | 20.0 ps, 199.2 ps | clock_tree.tcl on lane_route_4 and top_route_7 | met |
-| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | release 1.0: 38.7 ps at FF; run top_route_15: 71.3 ps at FF (102.2 at SS, 82.0 at TT) | clock_tree.tcl in release_1.0 and top_route_15 | missed in the release, met in top_route_15 |
-| flat timing across the hierarchy, SS / TT / FF | 0; no pin over its transition limit | release 1.0: func setup +2.6, +145.2, +217.5 ps, hold func +25.3 / +16.4 / +10.1 ps, scan +25.3 / +16.4 / +10.1 ps; run top_route_12: func setup -62.1 ps at SS and 74 pins over their transition limit at SS in func (up to 627.6 ps against 320 ps, lane inputs; counted by the script of 4e7751b on that run's databases); run top_route_15: func setup -5.6 ps at SS, hold scan -1.2 ps at FF, every other figure met, no pin over its limit in any mode or corner; lane alone (run lane_route_7): met, no pin over | flat_timing.tcl in release_1.0, top_route_12 and top_route_15 | met in the release (transitions not counted then); missed in top_route_15 |
-| top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; 24.3% with a search window open (29.0 of 119.5 mW at TT; run top_route_1: 38.0%), 16.3% with no descriptor pending (19.5 mW) | scan_flush.py and power_ratio.tcl in release_1.0 (the no-descriptor run by the script of this commit on its databases) | flush met, power missed |
+| top cells of its own | plan 72,000, limit 1.5 x 72,000 | 72,243 after synthesis | top_route_16 sign-off | met |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with `--record` (release 1.0: 29 checks; `--release` 29) | top_route_16 | met |
+| top setup slack, SS / TT / FF | 0 | +4.9, +182.0, +235.3 ps (func) | top_route_16 sign-off | met |
+| top hold slack, SS / TT / FF | 0 | func +9.0, +16.7, +5.1 ps; scan +23.9, +16.7, +5.8 ps | top_route_16 sign-off | met |
+| top static IR drop | 2% | 1.53% | top_route_16 sign-off | met |
+| top DRC, LVS, routing | no error beyond a stock block's | 0 violations, LVS pass (lanes traced to their pins) | top_route_16 sign-off | met |
+| top RTL comparison | proved or 64 random runs | equiv 6 of 6 items and rtl 7 of 7 pass | top_route_16 sign-off | met |
+| lane views in the top | the routed lane's LEF and Liberty | 0 differences | top_route_16 sign-off (macros) | met |
+| top core_clk port skew | 48 ps | 40.7 ps (SS) | top_route_16 sign-off | met |
+| top clock slew at TT | 60 ps | 55.8 ps (run top_route_15: 143.9 ps on 41 of 7,101 pins) | top_route_16 sign-off | met |
+| top transition at SS | 320 ps | met (electrical 13 of 13) | top_route_16 sign-off | met |
+| hold buffers, share of cell area | 8% per level | lane 0.73%, top 1.00% | hold_buffer_share.tcl on lane_route_4 and top_route_16 | met |
+| SLVT share of cells | 28% | lane 0.57%, top 12.99% | slvt_share.tcl on lane_route_4 and top_route_16 | met |
+| core_clk flat, from the top pin | skew 100 ps, insertion 600 ps | skew 85.8 ps (SS), 73.5 ps (TT), 70.6 ps (FF), insertion 530.6 ps (SS) (release 1.0: skew 130.9 ps at SS; run top_route_15: 149.4 ps) | clock_tree.tcl on top_route_16 | met |
+| forwarded clocks flat, from the top pin (SS) | skew 80 ps, insertion 350 ps | 22.1 ps, 200.2 ps | clock_tree.tcl on top_route_16 | met |
+| SRAM clocks ahead of their input registers (R14) | 60 ps at FF | 69.3 ps at FF (80.4 at SS, 72.2 at TT; release 1.0: 38.7 ps) | clock_tree.tcl on top_route_16 | met |
+| flat timing across the hierarchy, SS / TT / FF | 0; no pin over its transition limit | func setup +4.9, +182.0, +235.3 ps, hold func +9.0 / +16.7 / +5.1 ps, scan +23.9 / +16.7 / +5.8 ps; no pin over its limit in any mode or corner (run top_route_15: setup -5.6 ps at SS, scan hold -1.2 ps at FF; release 1.0: setup +2.6 ps, transitions not counted then); lane alone (run lane_route_7): met, no pin over | flat_timing.tcl on top_route_16 | met |
+| top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; 24.1% with a search window open (29.1 of 120.5 mW at TT; release 1.0: 24.3%, run top_route_1: 38.0%), 16.3% with no descriptor pending (19.6 mW) | scan_flush.py and power_ratio.tcl on top_route_16's first final database (before the VT stage made two clock leaf buffers SLVT; the chains and every other cell are the same) | flush met, power missed |
 
-Run records: `runs/lane_route_4.rst`, `runs/top_route_5.rst` (the top's build up to detailed route), `runs/top_route_6.rst` (runs top_route_6 and top_route_7, the ECO stage on it) and `runs/top_route_8.rst` (the two mended measurements, runs top_route_8 and top_route_9, and the release run); earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
+Run records: `runs/top_route_16.rst` (the signed-off top), `runs/lane_route_4.rst`, `runs/top_route_12.rst` and `runs/top_route_13.rst` (runs top_route_12 to top_route_15), `runs/top_route_8.rst` (the release run); earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
 
 ## What is closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench (`tb/`, 12 runs, among them `desc_lead` and `max_len_cut` for the burst-control fixes), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), the lane's whole sign-off on the present RTL and SDCs (run lane_route_7), and release 1.0's sign-off of both levels. The scan SDCs clock every register in shift; the scan flops' D inputs are false paths in shift, proved from the kit's Liberty by `make scan-d-proof`, which CI runs. The integration notes give the port reference register of each clock with its arrival (`doc/integration.rst`, I/O timing).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench (`tb/`, 12 runs, among them `desc_lead` and `max_len_cut` for the burst-control fixes), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), the whole sign-off of both levels on the present RTL and SDCs (runs lane_route_7 and top_route_16), with flat timing across the hierarchy, the core clock's flat skew and R14 met on the top, and release 1.0's sign-off of both levels. The scan SDCs clock every register in shift; the scan flops' D inputs are false paths in shift, proved from the kit's Liberty by `make scan-d-proof`, which CI runs. The integration notes give the port reference register of each clock with its arrival (`doc/integration.rst`, I/O timing).
 
-Open, each in `signoff/pending` with its figure and cause: the top's clock-pin slew at TT (`amethyst_str:clocks:slew/*/TT`, 143.9 ps against 60 ps in run top_route_15), from clock leaves that the tree stage leaves over 60 ps at SS and that the ECO no longer cuts; flat timing in run top_route_15 (`flat_timing_top`: setup -5.6 ps at SS and scan hold -1.2 ps at FF, both into lane 0); the core clock's skew from the top pin at SS (`clock_tree_core_flat`: 149.4 ps against 100 ps in run top_route_15, 130.9 ps in release 1.0; the SRAMs' clock lead of design review R14 is met there at 71.3 ps at FF); and the idle power with a search window open (`power_ratio_top`: 24.3% against 20% in release 1.0, not measured on runs top_route_12 or top_route_15; two further attempts are kept on branch `idle-power-next`, not laid out). Known weaknesses: the lane's timing views give each input a scalar setup and hold constraint made at an ideal edge and no transition limit, so the top's sign-off and repair see neither a slow edge at a lane pin nor its cost (flat timing does); scan capture cycles across the converter-to-core domains are not timed by any mode; the top's scan flush passed on run top_route_12 (20 chains, no wrong bit) and was still running on run top_route_15 at the stop.
+Open, in `signoff/pending` with its figure and cause: the idle power with a search window open (`power_ratio_top`: 24.1% against 20% in run top_route_16, 24.3% in release 1.0; two further attempts are kept on branch `idle-power-next`, not laid out). Known weaknesses: the lane's timing views give each input a scalar setup and hold constraint made at an ideal edge and no transition limit, so the top's sign-off and repair see neither a slow edge at a lane pin nor its cost (flat timing does, and the top's tree stage repeats every lane input over 80 ps at SS); the views also under-state the hold need at the lanes' scan inputs (flat scan hold -1.2 ps at FF in run top_route_15 where the top's sign-off kept 9.6 ps; the tree stage now puts a hold cell on each scan input port that drives a lane directly); scan capture cycles across the converter-to-core domains are not timed by any mode; the top's idle power ratio and scan flush were measured on run top_route_16's first final database, before its VT stage was run again to make two clock leaf buffers SLVT.
 
-Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (last run on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files; the hand-off respin of release 1.1 waits for the open items above). `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` and `doc/hold_closure.rst` by `make hold-report`, both generated from runs lane_route_7 and top_route_12 under the present scan SDC (0 registers without a rising edge in shift at each level), a build whose top is not signed off.
+Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (last run on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files; the hand-off respin of release 1.1 waits for the open items above). `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` and `doc/hold_closure.rst` by `make hold-report`, both generated from runs lane_route_7 and top_route_16, both signed off, under the present scan SDC (0 registers without a rising edge in shift at each level).
 
 ## Release notes, 1.0
 
