@@ -4,11 +4,14 @@ Run top_route_16: the top rebuilt from its tree stage
 The run restarts the top from its tree stage on the build of run top_route_12 (a clean clone of
 8d4baa0 rebuilt from an empty build folder; its placed top, 4_place.odb, is unchanged), with the
 lane of run lane_route_7 unchanged. The tree stage is that of commit b6f49a0; repair, global and
-detailed route, ECO and VT recovery ran by ``make final-top`` on the same commit; the finish stage
-is that of commit f1a29b2 (below). The lane's stages were not run again: ``flow/eco.tcl`` changed
-only in the top's clock round, which the lane does not run, and ``flow/finish.tcl`` only in a
-renaming that finds nothing in the lane, so their stamps in this build were set to the new
-contents by hand. Run top_route_15's databases are kept for comparison.
+detailed route and the ECO ran by ``make final-top`` on the same commit; the VT stage is that of
+commit d01c531 and the finish stage that of f1a29b2 (both below). The lane's stages were not run
+again: ``flow/eco.tcl`` and ``flow/vt_recover.tcl`` changed only in steps that run at the top,
+and ``flow/finish.tcl`` only in a renaming that finds nothing in the lane, so the lane's stamps
+of these files in this build were set to their new contents by hand. The same was done for the
+top's tree stage after f1a29b2, whose only change there names the 8 scan-input hold nets apart
+from their cells, as this run's finish stage renamed them. Run top_route_15's databases are kept
+for comparison.
 
 Why the tree stage changed
 --------------------------
