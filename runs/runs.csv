@@ -86,4 +86,4 @@ top_route_16,amethyst_str,groute,-10.43,-12.21,9.43,0,,58907,b6f49a0,no overflow
 top_route_16,amethyst_str,route,,,,0,0,,b6f49a0,detailed route 39 min 32 s on 8 threads (peak 22.9 GB) and 0 violations
 top_route_16,amethyst_str,eco,4.9,0,9.8,,0,,b6f49a0,clock round: no pin over its slew limit, no lane net over 150 ps, no clock leaf over 60 ps at SS; 3 SRAM delay cells out; functional round from setup -3.6 and hold -1.8 (99 cells, 2199 nets routed again, clean); scan nothing to repair; VT 19879 cells swapped
 top_route_16,amethyst_str,vt,4.9,0,9.8,,,,d01c531,VT stage again with the port-register step: two clock leaf buffers (clkbuf_split_8 for u_burst_ctl/g_lane[3].start at 52.6 ps and clkbuf_leaf_13_core_clk_regs at 45.0 ps after the port registers' mean at SS) LVT to SLVT; finish renamed 8 nets
-top_route_16,amethyst_str,signoff,4.9,0,5.1,,0,,f1a29b2,signoff --record: SIGNOFF PASS 28 checks; clock-pin slew at TT 55.8 ps; port skew 40.7 ps at SS; IR 1.53%; 201.0 mW; 0 of 7119 registers without a rising edge in shift; flat timing met (setup +4.9 ps at SS; hold +5.1 ps func FF and +5.8 ps scan FF; no pin over its transition limit); flat core skew 85.8 ps at SS (insertion 530.6 ps); SRAM lead 69.3 ps at FF; idle power 24.1% and scan flush 20 chains on the first final database
+top_route_16,amethyst_str,signoff,4.9,0,5.1,,0,,f1a29b2,signoff --record: SIGNOFF PASS 28 checks; clock-pin slew at TT 55.8 ps; port skew 40.7 ps at SS; IR 1.53%; 201.0 mW; 0 of 7119 registers without a rising edge in shift; flat timing met (setup +4.9 ps at SS; hold +5.1 ps func FF and +5.8 ps scan FF; no pin over its transition limit); flat core skew 85.8 ps at SS (insertion 530.6 ps); SRAM lead 69.3 ps at FF; idle power 24.1% (the same on the first final database); scan flush 20 chains on the first final database

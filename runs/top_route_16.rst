@@ -162,13 +162,14 @@ Targets
   FF (149.4 ps at SS in run top_route_15, 130.9 ps in release 1.0), insertion 530.6 ps at SS;
   forwarded clocks 22.1 ps and 200.2 ps; SRAM lead 69.3 ps at FF (80.4 at SS, 72.2 at TT).
 * ``hold_buffer_share.tcl`` 1.00%, ``slvt_share.tcl`` 12.99%: PASS.
+* ``power_ratio.tcl``: FAIL as listed: idle 29.1 mW over full load 120.5 mW at TT, 24.1%
+  (release 1.0: 24.3%); with no descriptor pending 19.6 mW, 16.3%.
 
 On the first final database (``make -k targets-top`` in ``build/targets``, before the VT stage
 ran again; the scan chains and every cell but the two leaf buffers are the same):
 
 * ``scan_flush.py``: PASS, 20 chains with no wrong bit.
-* ``power_ratio.tcl``: FAIL as listed: idle 29.1 mW over full load 120.5 mW at TT, 24.1%
-  (release 1.0: 24.3%); with no descriptor pending 19.6 mW, 16.3%.
+* ``power_ratio.tcl``: the same figures as on the signed-off database.
 
 The clock table and the hold-closure page were generated from this build (``make clock-table``
 and ``make hold-report`` with ``HANDOFF_TOP_RUN=top_route_16``).

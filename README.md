@@ -46,7 +46,7 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 | forwarded clocks flat, from the top pin (SS) | skew 80 ps, insertion 350 ps | 22.1 ps, 200.2 ps | clock_tree.tcl on top_route_16 | met |
 | SRAM clocks ahead of their input registers (R14) | 60 ps at FF | 69.3 ps at FF (80.4 at SS, 72.2 at TT; release 1.0: 38.7 ps) | clock_tree.tcl on top_route_16 | met |
 | flat timing across the hierarchy, SS / TT / FF | 0; no pin over its transition limit | func setup +4.9, +182.0, +235.3 ps, hold func +9.0 / +16.7 / +5.1 ps, scan +23.9 / +16.7 / +5.8 ps; no pin over its limit in any mode or corner (run top_route_15: setup -5.6 ps at SS, scan hold -1.2 ps at FF; release 1.0: setup +2.6 ps, transitions not counted then); lane alone (run lane_route_7): met, no pin over | flat_timing.tcl on top_route_16 | met |
-| top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; 24.1% with a search window open (29.1 of 120.5 mW at TT; release 1.0: 24.3%, run top_route_1: 38.0%), 16.3% with no descriptor pending (19.6 mW) | scan_flush.py and power_ratio.tcl on top_route_16's first final database (before the VT stage made two clock leaf buffers SLVT; the chains and every other cell are the same) | flush met, power missed |
+| top scan flush, top idle over full-load power | every chain; 20% | 20 chains flush with no wrong bit; 24.1% with a search window open (29.1 of 120.5 mW at TT; release 1.0: 24.3%, run top_route_1: 38.0%), 16.3% with no descriptor pending (19.6 mW) | scan_flush.py on top_route_16's first final database (before the VT stage made two clock leaf buffers SLVT; the chains are the same), power_ratio.tcl on both that and the signed-off database (the same figures) | flush met, power missed |
 
 Run records: `runs/top_route_16.rst` (the signed-off top), `runs/lane_route_4.rst`, `runs/top_route_12.rst` and `runs/top_route_13.rst` (runs top_route_12 to top_route_15), `runs/top_route_8.rst` (the release run); earlier runs in `runs/`. The SRAMs have only a typical view, so top figures that depend on them are estimates.
 
@@ -54,7 +54,7 @@ Run records: `runs/top_route_16.rst` (the signed-off top), `runs/lane_route_4.rs
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench (`tb/`, 12 runs, among them `desc_lead` and `max_len_cut` for the burst-control fixes), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), the whole sign-off of both levels on the present RTL and SDCs (runs lane_route_7 and top_route_16), with flat timing across the hierarchy, the core clock's flat skew and R14 met on the top, and release 1.0's sign-off of both levels. The scan SDCs clock every register in shift; the scan flops' D inputs are false paths in shift, proved from the kit's Liberty by `make scan-d-proof`, which CI runs. The integration notes give the port reference register of each clock with its arrival (`doc/integration.rst`, I/O timing).
 
-Open, in `signoff/pending` with its figure and cause: the idle power with a search window open (`power_ratio_top`: 24.1% against 20% in run top_route_16, 24.3% in release 1.0; two further attempts are kept on branch `idle-power-next`, not laid out). Known weaknesses: the lane's timing views give each input a scalar setup and hold constraint made at an ideal edge and no transition limit, so the top's sign-off and repair see neither a slow edge at a lane pin nor its cost (flat timing does, and the top's tree stage repeats every lane input over 80 ps at SS); the views also under-state the hold need at the lanes' scan inputs (flat scan hold -1.2 ps at FF in run top_route_15 where the top's sign-off kept 9.6 ps; the tree stage now puts a hold cell on each scan input port that drives a lane directly); scan capture cycles across the converter-to-core domains are not timed by any mode; the top's idle power ratio and scan flush were measured on run top_route_16's first final database, before its VT stage was run again to make two clock leaf buffers SLVT.
+Open, in `signoff/pending` with its figure and cause: the idle power with a search window open (`power_ratio_top`: 24.1% against 20% in run top_route_16, 24.3% in release 1.0; two further attempts are kept on branch `idle-power-next`, not laid out). Known weaknesses: the lane's timing views give each input a scalar setup and hold constraint made at an ideal edge and no transition limit, so the top's sign-off and repair see neither a slow edge at a lane pin nor its cost (flat timing does, and the top's tree stage repeats every lane input over 80 ps at SS); the views also under-state the hold need at the lanes' scan inputs (flat scan hold -1.2 ps at FF in run top_route_15 where the top's sign-off kept 9.6 ps; the tree stage now puts a hold cell on each scan input port that drives a lane directly); scan capture cycles across the converter-to-core domains are not timed by any mode; the top's scan flush ran on run top_route_16's first final database, before its VT stage was run again to make two clock leaf buffers SLVT.
 
 Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (last run on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files; not yet run on runs lane_route_7 and top_route_16). `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` and `doc/hold_closure.rst` by `make hold-report`, both generated from runs lane_route_7 and top_route_16, both signed off, under the present scan SDC (0 registers without a rising edge in shift at each level).
 
