@@ -133,11 +133,8 @@ runs are those of the testbench document, and a test marked planned does not exi
      - minor
      - A 60 ps macro clock lead at SS shrinks to about 32 ps at FF against a flat 50 ps hold.
      - The lead is at least 60 ps at FF (about 110 ps at SS).
-     - ``scripts/clock_tree.tcl`` (``sram_lead``) and hold at FF on the routed top. Run top_route_1
-       misses it: the SRAMs are clocked 23.1 ps at FF after their earliest input register;
-       in release 1.0 (run release_1.0) they lead it by 38.7 ps at FF (still open; the -7.4 ps
-       given before counted each regfile among its own input registers), and by 67.5 ps in run
-       top_route_8, whose ECO takes delay cells out in front of the short ones.
+     - ``scripts/clock_tree.tcl`` (``sram_lead``) and hold at FF on the routed top: 69.3 ps at FF
+       in run top_route_16.
    * - R15
      - North strip too low
      - minor

@@ -124,11 +124,9 @@ the pin.
 
 The sign-off times each corner in a session of its own and picks the reference there, so the
 register differs by corner. An arrival is the midpoint of the earliest and latest arrival at
-that pin with the 5% derates, as the sign-off measures it. Over every register of the block,
-the lanes' and SRAMs' clock pins included, ``core_clk``'s mean lies 8.7 ps earlier at SS
-(417.5 ps against 426.2 ps over the top's own registers, flat timing of the same run). That run
-is not signed off (``signoff/pending``), so these figures are the ones its layout was closed
-against, not yet those of a release.
+that pin with the 5% derates, as the sign-off measures it. The clock table gives, for each
+corner, the mean over the top's own registers and over every register of the block. No release
+has been cut from this run yet.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -291,13 +289,15 @@ Open items
 ----------
 
 The sign-off's pending list is the reference for what is open, with each item's figure from its
-run. Release 1.0 (run release_1.0, the clean-clone build of commit 368e8c9) signs off both levels.
-On the present RTL and SDCs the lane is signed off (run lane_route_7, commit 8d4baa0) and so is
-the top (run top_route_16: tree stage of commit b6f49a0, VT stage of d01c531, finish of f1a29b2),
-with every register clocked in shift. Flat timing across the hierarchy is met in both modes at
-every corner with no pin over its transition limit, and the core clock's skew from the top pin is
-85.8 ps at SS (insertion 530.6 ps; the SRAMs' lead of design review R14 69.3 ps at FF). The idle
-power stays open (24.1% against 20%).
+run. Release 1.0 (run release_1.0, the clean-clone build of commit 368e8c9) gives SIGNOFF PASS at
+both levels. Each level gives SIGNOFF PASS on the present RTL and SDCs (runs lane_route_7 and
+top_route_16; the lane from commit 8d4baa0, the top's tree stage from b6f49a0, its VT stage from
+d01c531 and its finish from f1a29b2), with every register clocked in shift. The design is not
+signed off: the idle power misses its 20% target (24.1%), and the top of run top_route_16 was not
+built by one ``make signoff`` from a clean checkout. Flat timing across the hierarchy is met in
+both modes at every corner with no pin over its transition limit, and the core clock's skew from
+the top pin is 85.8 ps at SS (insertion 530.6 ps; the SRAMs' lead of design review R14 69.3 ps at
+FF).
 
 What the views do not model
 ---------------------------
@@ -315,6 +315,8 @@ Liberty view at SS, TT and FF.
   548.6 ps at a lane pin cost 62.1 ps of setup that the views did not show). Keep the edge at
   every lane input within the kit's 320 ps at SS, and time the lanes from their netlist and SPEF
   where it is slower.
+* The views also under-state the hold need at the lanes' scan inputs, by at least 10.8 ps at FF
+  on run top_route_15, so time scan paths into the lanes from the lane's netlist and SPEF.
 * The lane's Liberty views of release 1.0 carry no wire parasitics: the script that wrote them
   extracted the lane in the same session, and that extraction was not applied to timing. At SS
   their core_clk insertion is 187.7 ps where the lane's SPEF gives 234.1 ps, and their

@@ -6,7 +6,7 @@ Amethyst-STR is the burst-mode symbol timing recovery of one upstream port of a 
 
 The routed top of run top_route_16, cells coloured by unit: four lanes in the south row, the nine regfiles and the ONU table in the north strip with the tracker (east), correlator (west), delay line, burst control and descriptor queue around them, and the converter-data port buffers in the rows under the lanes. Global-route congestion of the top: `doc/img/amethyst_str_congestion.png` (run top_route_16); the routed lane by unit and its congestion: `doc/img/str_lane_routed.png` and `doc/img/str_lane_congestion.png` (run lane_route_4). All four are made by `make pictures` from the build's databases.
 
-**Status.** Both levels are signed off on the present RTL and SDCs. Since release 1.0 (commit 368e8c9, run release_1.0) burst control searches a descriptor that comes up to 2048 clocks ahead of its burst and ends a burst once a lowered `MAX_LEN` applies (74ab78c, each with a bench case that fails on the earlier RTL), the scan SDCs of both levels hold shift on the scan flops and synchronizer muxes instead of the `scan_en` port, so that every register is clocked in shift (74ab78c, d99a8f9), `scan_en` has a port buffer (8d4baa0), and the integration notes state the register that port budgets count from, per corner. The lane (run lane_route_7, a clean-clone build of commit 8d4baa0) gives SIGNOFF PASS with 26 checks. The top (run top_route_16, rebuilt from its tree stage on that build: tree stage of commit b6f49a0, VT stage of d01c531, finish of f1a29b2) gives SIGNOFF PASS with 28 checks, with 0 of its 7,119 register clock pins without a rising edge in shift; its tree stage now cuts slow clock leaves, feeds late gated groups from higher up their branch, pads early registers and repeats lane inputs before any repair or route (`runs/top_route_16.rst`), so the flat core skew from the top pin is 85.8 ps at SS (target 100 ps, met; 130.9 ps in release 1.0), flat timing is met in both modes at every corner with no pin over its transition limit, and clock-pin slew at TT is 55.8 ps. Open: the idle power (24.1% against 20%). Run records: `runs/top_route_16.rst`, and `runs/top_route_12.rst` and `runs/top_route_13.rst` for the runs between.
+**Status.** Each level gives SIGNOFF PASS on the present RTL and SDCs (runs lane_route_7 and top_route_16). The design is not signed off: the idle power misses its 20% target (24.1%), and the top of run top_route_16 was not built by one `make signoff` from a clean checkout. Since release 1.0 (commit 368e8c9, run release_1.0) burst control searches a descriptor that comes up to 2048 clocks ahead of its burst and ends a burst once a lowered `MAX_LEN` applies (74ab78c, each with a bench case that fails on the earlier RTL), the scan SDCs of both levels hold shift on the scan flops and synchronizer muxes instead of the `scan_en` port, so that every register is clocked in shift (74ab78c, d99a8f9), `scan_en` has a port buffer (8d4baa0), and the integration notes state the register that port budgets count from, per corner. The lane (run lane_route_7, a clean-clone build of commit 8d4baa0) gives SIGNOFF PASS with 26 checks. The top (run top_route_16, rebuilt from its tree stage on that build: tree stage of commit b6f49a0, VT stage of d01c531, finish of f1a29b2) gives SIGNOFF PASS with 28 checks, with 0 of its 7,119 register clock pins without a rising edge in shift; its tree stage now cuts slow clock leaves, feeds late gated groups from higher up their branch, pads early registers and repeats lane inputs before any repair or route (`runs/top_route_16.rst`), so the flat core skew from the top pin is 85.8 ps at SS (target 100 ps, met; 130.9 ps in release 1.0), flat timing is met in both modes at every corner with no pin over its transition limit, and clock-pin slew at TT is 55.8 ps. Run records: `runs/top_route_16.rst`, and `runs/top_route_12.rst` and `runs/top_route_13.rst` for the runs between.
 
 ## Targets and measured results
 
@@ -56,7 +56,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 
 Open, in `signoff/pending` with its figure and cause: the idle power with a search window open (`power_ratio_top`: 24.1% against 20% in run top_route_16, 24.3% in release 1.0; two further attempts are kept on branch `idle-power-next`, not laid out). Known weaknesses: the lane's timing views give each input a scalar setup and hold constraint made at an ideal edge and no transition limit, so the top's sign-off and repair see neither a slow edge at a lane pin nor its cost (flat timing does, and the top's tree stage repeats every lane input over 80 ps at SS); the views also under-state the hold need at the lanes' scan inputs (flat scan hold -1.2 ps at FF in run top_route_15 where the top's sign-off kept 9.6 ps; the tree stage now puts a hold cell on each scan input port that drives a lane directly); scan capture cycles across the converter-to-core domains are not timed by any mode; the top's scan flush ran on run top_route_16's first final database, before its VT stage was run again to make two clock leaf buffers SLVT.
 
-Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (last run on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files; not yet run on runs lane_route_7 and top_route_16). `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` and `doc/hold_closure.rst` by `make hold-report`, both generated from runs lane_route_7 and top_route_16, both signed off, under the present scan SDC (0 registers without a rising edge in shift at each level).
+Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (last run on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files; not yet run on runs lane_route_7 and top_route_16). `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` and `doc/hold_closure.rst` by `make hold-report`, both generated from runs lane_route_7 and top_route_16, which give SIGNOFF PASS, under the present scan SDC (0 registers without a rising edge in shift at each level).
 
 ## Release notes, 1.0
 
@@ -66,8 +66,8 @@ Release 1.0 is commit 368e8c9, built by run release_1.0: `make signoff` from a c
 - Figures: equal to those of runs lane_route_4 and top_route_7 in every figure compared (top setup +6.5 ps, hold +6.5 ps, 72,094 cells, 200.6 mW; lane setup +25.3 ps, hold +3.5 ps; the target figures above), so no figure moved.
 - Closed: every check of the sign-off at both levels; the project targets for hold at every corner in both modes (each level and flat), flat setup across the hierarchy (+2.6 ps at SS), hold-buffer and SLVT shares (0.86% and 12.17% at the top), the forwarded clock trees, the scan flush of 20 chains, and the lane's idle power (17.1%).
 - Open (rows of `signoff/pending`): `clock_tree_core_flat`, core clock skew from the top pin 130.9 ps at SS against 100 ps, and the SRAMs clocked 38.7 ps at FF ahead of their earliest input register against 60 ps (R14); `power_ratio_top`, idle power 24.3% of full load against 20%.
-- Known fault of the 1.0 hand-off: the lane's Liberty views carry no wire parasitics (the extraction in the session that wrote them was not applied to timing). At SS their core_clk insertion is 187.7 ps where the lane's SPEF gives 234.1 ps, and their clock-to-output arcs are 46 to 188 ps short (`doc/integration.rst`, `runs/top_route_10.rst`). The top of 1.0 was placed, routed and signed off with those views; its flat timing, which reads the lane's netlist and SPEF, meets setup and hold. Mended at eb979db: the view script writes the extraction to SPEF and reads it back.
-- After the release, on main: the burst-control repairs, the scan SDCs that clock every register in shift and the top's new tree stage are laid out and signed off at both levels (runs lane_route_7 and top_route_16, above); no release has been cut from them yet.
+- Known fault of the 1.0 hand-off: the lane's Liberty views carry no wire parasitics (the extraction in the session that wrote them was not applied to timing). At SS their core_clk insertion is 187.7 ps where the lane's SPEF gives 234.1 ps, and their clock-to-output arcs are 46 to 188 ps short (`doc/integration.rst`, `runs/top_route_10.rst`). The top of 1.0 was placed and routed with those views and gives SIGNOFF PASS on them; its flat timing, which reads the lane's netlist and SPEF, meets setup and hold. Mended at eb979db: the view script writes the extraction to SPEF and reads it back.
+- After the release, on main: the burst-control repairs, the scan SDCs that clock every register in shift and the top's new tree stage are laid out and give SIGNOFF PASS at both levels (runs lane_route_7 and top_route_16, above); no release has been cut from them yet.
 
 ## Building and testing
 
