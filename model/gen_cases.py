@@ -222,7 +222,7 @@ class Case:
     preamble: object = None
     peak_reads: bool = False
     lane_reads: list = field(default_factory=list)
-    miss_reads: list = field(default_factory=list)
+    count_reads: list = field(default_factory=list)
     word_edge: Entry = None
     exact_takes: list = field(default_factory=list)
     cut: tuple = None
@@ -436,7 +436,7 @@ def case_close_windows():
              peak_read=True)
     under = line.add(0x5C, line.next_start(PEAK_READ_GAP), 40, 0.0, offset=9.0, amplitude=3.8,
                      level=SQUELCH_WORD - 1, below_squelch=True)
-    case.miss_reads.append(under.start_word + 300)
+    case.count_reads.append(under.start_word + 300)
 
     # short bursts of eight ONUs in turn at the minimum gap, the first after the missed window
     start = under.start_word + regs.win_half + corr.TAKE_AFTER_MISS + 24
@@ -592,7 +592,7 @@ def case_desc_lead():
 
     # A burst with the usual lead follows, so a lost burst before it shows at its output.
     last = line.add(0xD7, line.next_start(), 60, 15.0)
-    case.miss_reads.append(last.start_word + 300)
+    case.count_reads.append(last.start_word + 300)
     return case
 
 
@@ -617,7 +617,7 @@ def case_max_len_cut():
     if lead > 2048:
         raise ValueError(f"{case.name}: the queued descriptor would be offered {lead} clocks ahead")
     case.queued = line.add(0xE1, start, 120, -20.0, lead=lead)
-    case.miss_reads.append(start + 300)
+    case.count_reads.append(start + 300)
     return case
 
 
@@ -1004,11 +1004,17 @@ def build_peak_reads(case, result):
         case.ring.append(RingOp(word, 0, "r", LAST_PEAK_SAMPLE, burst.detection.start_sample))
 
 
-def build_miss_reads(case, result):
-    """Read MISS_COUNT, which counts every descriptor announced before the read that found nothing."""
-    for word in case.miss_reads:
-        misses = sum(1 for entry, burst in zip(case.entries, result.bursts)
-                     if burst.detection is None and entry.start_word + entry.late < word)
+def build_count_reads(case, result):
+    """Read ALIGN_COUNT and MISS_COUNT, which count every alignment burst and every descriptor that
+    found nothing, announced before the read. Both count from the case's start, so a case that runs
+    after another in one bench run sees its own counts only if the reset between them clears both."""
+    if case.resets:
+        raise ValueError(f"{case.name}: the status counters are read only in a case without resets")
+    for word in case.count_reads:
+        before = [burst for entry, burst in zip(case.entries, result.bursts) if entry.start_word + entry.late < word]
+        alignments = sum(1 for burst in before if burst.detection is not None and burst.detection.alignment)
+        misses = sum(1 for burst in before if burst.detection is None)
+        case.ring.append(RingOp(word, 0, "r", ALIGN_COUNT, alignments & 0xFF))
         case.ring.append(RingOp(word, 0, "r", MISS_COUNT, misses & 0xFF))
 
 
@@ -1052,8 +1058,8 @@ def build(case_builder, margins=True, strict=True):
         build_ring_readback(case, result)
     if case.peak_reads or any(entry.peak_read for entry in case.entries):
         build_peak_reads(case, result)
-    if case.miss_reads:
-        build_miss_reads(case, result)
+    if case.count_reads:
+        build_count_reads(case, result)
     if case.lane_reads:
         build_lane_reads(case, result)
     case.ring.sort(key=lambda op: op.word)
