@@ -44,7 +44,7 @@
   ],
   "bench": {"top": "amethyst_str_tb", "files": ["tb/amethyst_str_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 10,
-            "plusargs": ["+test=workload", "+test=phases", "+test=ppm", "+test=reset_core", "+test=reset_adc",
+            "plusargs": ["+test=workload", "+test=reset_values,phases", "+test=ppm", "+test=reset_core", "+test=reset_adc",
                          "+test=reset_ring", "+test=reset_all +seed=1", "+test=reset_all +seed=2",
                          "+test=back_to_back,desc_lead,max_len_cut", "+test=close_windows", "+test=replay",
                          "+test=ring"]},

@@ -73,7 +73,7 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=phases",
+      "+test=reset_values,phases",
       "+test=ppm",
       "+test=reset_core",
       "+test=reset_adc",

@@ -49,6 +49,10 @@ TRAIN_BURSTS = 60
 # one set of lane phases
 SHARED_PHASES = (300, 300, 600, 600)
 
+# reset_values runs before phases in one bench run, so both keep the lane clocks and delays of phases
+PHASES_CLOCKS = (20, 480, 940, 250)
+PHASES_DELAYS = (1, 1, 0, 2)
+
 # Ring accesses take about 24 ring clocks, 250 core clocks, each. A read samples its register
 # within about 120 core clocks of its start, and the bench's start is known to some 16 clocks.
 RING_ACCESS_CLOCKS = 250
@@ -57,6 +61,17 @@ RING_READ_MARGIN = 16
 
 # ring resets, one per ring clock of a write and its response
 RING_RESETS = 20
+
+# reset_values: table resets fall in these core clocks after the ring edge at which the top's node
+# takes a TBL_CMD write's last byte, from before its strobe to after its acknowledge. On an idle
+# ring an access of the bench takes about 188 core clocks (18 or 19 ring clocks), so the case's steps
+# are placed at RESET_VALUES_ACCESS words an access, with STEP_MARGIN words more between steps. Each
+# table reset takes a TBL_CMD write, the reset and a read of LANE_THR.
+TABLE_SWEEP = tuple(range(1, 17))
+RESET_VALUES_ACCESS = 200
+STEP_MARGIN = 500
+TABLE_RESET_WORDS = 2 * RESET_VALUES_ACCESS + 2 * CORE_RESET_SPAN + max(TABLE_SWEEP)
+AFTER_CORE_RESET = 60
 
 # Descriptors offered at an exact lead, 16A less the tstamp of the handshake, at the edges of the
 # 12-bit difference that burst control takes. Each is offered with the queue empty and burst
@@ -88,6 +103,7 @@ TBL_DATA0 = 0x51
 TBL_CMD = 0x55
 LANE_STATE = 0x10
 LANE_SKEW = 0x11
+BURST_COUNT = 0x12
 ALIGN_COUNT = 0x13
 MISS_COUNT = 0x14
 LAST_PEAK_VALUE = 0x15
@@ -103,6 +119,7 @@ LANE_SCRATCH = 0x03
 LANE_UNASSIGNED = 0x20
 
 ALL_ALIGNED = 0xAA
+ALL_UNALIGNED = 0x55
 LANE_STATES = {"stopped": 0, "unaligned": 1, "aligned": 2}
 RESET_REGS = corr.Registers()
 RESET_CONFIG = tracker.Config()
@@ -227,6 +244,8 @@ class Case:
     exact_takes: list = field(default_factory=list)
     cut: tuple = None
     queued: Entry = None
+    run: int = None
+    reset_values: dict = None
 
     def scenario(self):
         rng = np.random.default_rng(self.seed + 7919)
@@ -354,7 +373,7 @@ def case_workload():
 
 
 def case_phases():
-    case = Case("phases", 12, 3900, phases=(20, 480, 940, 250), delays=(1, 1, 0, 2),
+    case = Case("phases", 12, 3900, phases=PHASES_CLOCKS, delays=PHASES_DELAYS,
                 note="lane clocks near 0, 0.5 and 1 cycle, lane 2 one word early and lane 3 one word late, "
                      "converter gains 25% apart, lane 1 reset and realigned on a burst whose lane 1 preamble "
                      "starts one sample before a word edge")
@@ -621,9 +640,146 @@ def case_max_len_cut():
     return case
 
 
+def reset_value_ops():
+    """(node, op, address, data) reads of every register with a stated reset value, as a core reset
+    leaves them once the top has started the lanes again: unaligned, with skew 0 and one start."""
+    ops = [(0, "r", address, value) for address, value in WRITABLE.items()]
+    ops += [(0, "r", TBL_DATA0 + i, 0x00) for i in range(4)]
+    ops.append((0, "r", TBL_CMD, 0x00))
+    ops += [(0, "r", LANE_STATE, ALL_UNALIGNED), (0, "r", LANE_SKEW, 0x00)]
+    ops += [(0, "r", address, 0x00)
+            for address in (BURST_COUNT, ALIGN_COUNT, MISS_COUNT, LAST_PEAK_VALUE, LAST_PEAK_SAMPLE, DESC_LEVEL)]
+    for lane in range(channel.LANES):
+        ops += [(lane + 1, "r", LANE_ID, lane), (lane + 1, "r", LANE_STATUS, 0x01),
+                (lane + 1, "r", START_COUNT, 0x01), (lane + 1, "r", LANE_SCRATCH, 0x00)]
+    return ops
+
+
+def power_on_ops():
+    """Reads after power-on of the registers whose reset value is not 0, the only ones in which a
+    simulation that starts every register at 0 can show a lost reset there."""
+    return [(0, "r", address, value) for address, value in WRITABLE.items() if value]
+
+
+def entry_read_ops(onu, value):
+    """An ONU table entry read through TBL_CMD, then TBL_DATA byte by byte."""
+    ops = [(0, "w", TBL_ADDR, onu, onu), (0, "w", TBL_CMD, 0x00, 0x00)]
+    return ops + [(0, "r", TBL_DATA0 + i, (value >> (8 * i)) & 0xFF) for i in range(4)]
+
+
+# reset_values: the entry written through the ring, the burst that writes its own entry back, the
+# table registers' values before the reset, and the lane scratch values
+RESET_ENTRY = (0x17, 0x00400100)
+RESET_TABLE_REGS = (0x23, 0x44332211)
+RESET_SCRATCH = (0x5A, 0xA5, 0x3C, 0xC3)
+STATUS_BEFORE_RESET = 7 + channel.LANES
+
+
+def value_writes():
+    """Writes that leave every writable register and the ONU table away from their reset values."""
+    onu, word = RESET_ENTRY
+    ops = [(0, "w", TBL_ADDR, onu, onu)]
+    ops += [(0, "w", TBL_DATA0 + i, (word >> (8 * i)) & 0xFF, (word >> (8 * i)) & 0xFF) for i in range(4)]
+    ops.append((0, "w", TBL_CMD, 0x01, 0x00))
+    ops += entry_read_ops(onu, word)
+    address, data = RESET_TABLE_REGS
+    ops.append((0, "w", TBL_ADDR, address, address))
+    ops += [(0, "w", TBL_DATA0 + i, (data >> (8 * i)) & 0xFF, (data >> (8 * i)) & 0xFF) for i in range(4)]
+    ops += [(0, "w", address, reset ^ 0xFF, reset ^ 0xFF) for address, reset in WRITABLE.items() if address != TBL_ADDR]
+    ops += [(lane + 1, "w", LANE_SCRATCH, value, value) for lane, value in enumerate(RESET_SCRATCH)]
+    return ops
+
+
+def case_reset_values():
+    case = Case("reset_values", 24, 1700, phases=PHASES_CLOCKS, delays=PHASES_DELAYS,
+                note="every register and ONU table entry with a stated reset value, read after power-on and "
+                     "after core resets that follow a change of its value, with the core reset swept over "
+                     "the clocks of a table access")
+    line = Timeline(case)
+    line.add(0x0F, 60, 50)
+    written_back = line.add(0x2C, line.next_start(), 600, 35.0)
+    miss = line.add(0x2D, line.next_start(40), 0, present=False)
+    regs = corr.Registers()
+    quiet = miss.start_word + regs.win_half + corr.TAKE_AFTER_MISS + OUTPUT_LAG + DRAIN
+    if quiet + STEP_MARGIN > case.words:
+        raise ValueError(f"{case.name}: the stream ends before the miss has been counted")
+
+    # power-on reads, then the status before the reset, the writes, and the core reset
+    power_on = power_on_ops()
+    status_word = max(len(power_on) * RESET_VALUES_ACCESS, quiet) + STEP_MARGIN
+    writes = value_writes()
+    # The bench's own write and read of a lane scratch register come before the reset as well.
+    reset_word = status_word + (STATUS_BEFORE_RESET + len(writes) + len(entry_read_ops(0, 0)) + 2) \
+        * RESET_VALUES_ACCESS + STEP_MARGIN
+    case.resets.append(Reset("core", reset_word))
+
+    # reads after the reset, with the bench's read of LANE_THR first, then the table sweep
+    after = reset_value_ops() + entry_read_ops(RESET_ENTRY[0], 0) + entry_read_ops(written_back.onu, 0)
+    after_word = reset_word + AFTER_CORE_RESET
+    sweep_word = after_word + (len(after) + 1) * RESET_VALUES_ACCESS + STEP_MARGIN
+    case.resets += [Reset("table", sweep_word, clocks=clocks) for clocks in TABLE_SWEEP]
+    final = [(0, "r", TBL_CMD, 0x00), (0, "r", LANE_STATE, ALL_UNALIGNED)]
+    final += [(lane + 1, "r", START_COUNT, 0x01) for lane in range(channel.LANES)]
+    final_word = sweep_word + len(TABLE_SWEEP) * TABLE_RESET_WORDS + STEP_MARGIN
+    case.run = final_word + len(final) * RESET_VALUES_ACCESS + STEP_MARGIN
+
+    def ring_ops(word, ops):
+        return [RingOp(word, node, op, address, data, *expect) for node, op, address, data, *expect in ops]
+
+    case.ring = ring_ops(0, power_on) + ring_ops(after_word, after) + ring_ops(final_word, final)
+    case.reset_values = {"status_word": status_word, "writes": ring_ops(status_word + 1, writes),
+                         "written_back": written_back}
+    return case
+
+
+def build_reset_status(case, result):
+    """Reads before the reset of the status registers that the reset clears, with the model's values, so
+    that each of them is away from its reset value when the reset comes."""
+    word = case.reset_values["status_word"]
+    segment, model, offset = result.models[0]
+    bursts = model.bursts
+    detections = [burst.detection for burst in bursts if burst.detection is not None]
+    last = detections[-1]
+    changes = lane_changes(model)
+    tag = word + offset + case.delays[0]
+    if any(when > tag - RING_READ_MARGIN for when, _, _, _ in changes):
+        raise ValueError(f"{case.name}: lane states change after the status reads start")
+    lanes = [("stopped", 0)] * channel.LANES
+    for when, lane, name, skew in changes:
+        lanes[lane] = (name, skew)
+    state = sum(LANE_STATES[name] << (2 * lane) for lane, (name, _) in enumerate(lanes))
+    skew = sum((value & 3) << (2 * lane) for lane, (_, value) in enumerate(lanes))
+    values = {
+        LANE_STATE: state,
+        LANE_SKEW: skew,
+        BURST_COUNT: sum(1 for burst in bursts if burst.forwarded),
+        ALIGN_COUNT: sum(1 for d in detections if d.alignment),
+        MISS_COUNT: sum(1 for burst in bursts if burst.detection is None),
+        LAST_PEAK_VALUE: last.value,
+        LAST_PEAK_SAMPLE: last.start_sample,
+    }
+    if state != ALL_ALIGNED or 0 in values.values() or not any(value for _, value in lanes):
+        raise ValueError(f"{case.name}: a status register is at its reset value before the reset: {values}")
+    ops = [RingOp(word, 0, "r", address, value) for address, value in values.items()]
+    ops += [RingOp(word, lane + 1, "r", LANE_STATUS, ((value & 3) << 1) | 1) for lane, (_, value) in enumerate(lanes)]
+    if len(ops) != STATUS_BEFORE_RESET:
+        raise ValueError(f"{case.name}: {len(ops)} status reads, {STATUS_BEFORE_RESET} placed")
+
+    # The burst's own entry is read back as the model writes it, before the table registers are written.
+    writes = case.reset_values["writes"]
+    onu = case.reset_values["written_back"].onu
+    if not model.table_valid[onu]:
+        raise ValueError(f"{case.name}: ONU {onu:02x} is not written back")
+    first_table_write = next(index for index, op in enumerate(writes)
+                             if op.addr == TBL_ADDR and op.data == RESET_TABLE_REGS[0])
+    back = [RingOp(word + 1, node, op, address, data, *expect)
+            for node, op, address, data, *expect in entry_read_ops(onu, model.table[onu])]
+    case.ring += ops + writes[:first_table_write] + back + writes[first_table_write:]
+
+
 CASE_BUILDERS = (case_workload, case_phases, case_ppm, case_back_to_back, case_close_windows, case_replay,
                  case_reset_core, case_reset_adc, case_reset_ring, case_reset_all, case_ring, case_desc_lead,
-                 case_max_len_cut)
+                 case_max_len_cut, case_reset_values)
 
 
 # model runs
@@ -638,10 +794,12 @@ class Segment:
 
 def segments(case):
     """Parts of a case between core resets, each with the bench's estimate of the word tags."""
-    cuts = [(reset.word, reset.kind) for reset in case.resets if reset.kind in ("core", "all")]
+    # A core reset past the end of the stream, in a case's run of zero words, cuts nothing that the model runs.
+    cuts = [(reset.word, reset.kind) for reset in case.resets
+            if reset.kind in ("core", "all", "table") and reset.word < case.words]
     bounds = [(0, FIRST_TAG)]
     for word, kind in cuts:
-        span = CORE_RESET_SPAN if kind == "core" else ALL_RESET_SPAN
+        span = ALL_RESET_SPAN if kind == "all" else CORE_RESET_SPAN
         bounds.append((word, RAW_LATENCY - word - span))
     parts = []
     for i, (first_word, offset) in enumerate(bounds):
@@ -931,6 +1089,8 @@ def write_case(result, directory):
     (directory / "desc.hex").write_text("".join(line + "\n" for line in desc))
 
     lines = [HEADER, f"# {case.note}", f"words {case.words}"]
+    if case.run is not None:
+        lines.append(f"run {case.run}")
     for lane in range(channel.LANES):
         lines.append(f"phase {lane} {case.phases[lane]}")
     for lane in range(channel.LANES):
@@ -956,6 +1116,8 @@ def write_case(result, directory):
     for reset in case.resets:
         if reset.timed:
             lines.append(f"reset {reset.kind} {reset.word} {entry_index(case.entries, reset.burst)} {reset.clocks}")
+        elif reset.kind == "table":
+            lines.append(f"reset table {reset.word} {reset.clocks}")
         else:
             lines.append(f"reset {reset.kind} {reset.word}")
     for op in case.ring:
@@ -1062,6 +1224,8 @@ def build(case_builder, margins=True, strict=True):
         build_count_reads(case, result)
     if case.lane_reads:
         build_lane_reads(case, result)
+    if case.reset_values:
+        build_reset_status(case, result)
     case.ring.sort(key=lambda op: op.word)
     return result
 

@@ -6,8 +6,8 @@ module amethyst_str_tb;
   localparam int MAX_WORDS  = 1 << 16;
   localparam int MAX_EXPECT = 1 << 16;
   localparam int MAX_BURSTS = 128;
-  localparam int MAX_RESETS = 32;
-  localparam int MAX_RING   = 128;
+  localparam int MAX_RESETS = 64;
+  localparam int MAX_RING   = 256;
   localparam int MAX_PARTS  = 4;
 
   // Bench estimates of the pipeline in core clocks. A converter word reaches the top's raw input
@@ -155,6 +155,7 @@ module amethyst_str_tb;
   int    part_total = 0;
   string part_dir   [MAX_PARTS];
   int    part_word  [MAX_PARTS + 1];
+  int    part_stream_end [MAX_PARTS];
   int    part_burst [MAX_PARTS + 1];
   int    part_reset [MAX_PARTS + 1];
   int    part_ring  [MAX_PARTS + 1];
@@ -234,6 +235,7 @@ module amethyst_str_tb;
     int         d;
     int         e;
     int         words;
+    int         run_words;
     int         word_base;
     int         burst_base;
     int         ring_base;
@@ -261,6 +263,7 @@ module amethyst_str_tb;
       end
     end
     words      = 0;
+    run_words  = 0;
     word_base  = case_words;
     burst_base = burst_total;
     ring_base  = ring_total;
@@ -276,6 +279,8 @@ module amethyst_str_tb;
       end
       if (key == "words") begin
         items = $sscanf(line, "%s %d", key, words);
+      end else if (key == "run") begin
+        items = $sscanf(line, "%s %d", key, run_words);
       end else if (key == "phase" || key == "delay") begin
         items = $sscanf(line, "%s %d %d", key, a, b);
         if (part == 0 && key == "phase") begin
@@ -301,6 +306,13 @@ module amethyst_str_tb;
         reset_word[reset_total]   = word_base + a;
         reset_burst[reset_total]  = (items == 5) ? burst_base + b : -1;
         reset_clocks[reset_total] = (items == 5) ? c : 0;
+        if (word == "table") begin
+          items = $sscanf(line, "%s %s %d %d", key, word, a, b);
+          if (items != 4) begin
+            fail("a table reset needs its word and its core clock");
+          end
+          reset_clocks[reset_total] = b;
+        end
         reset_total++;
       end else if (key == "ring") begin
         items = $sscanf(line, "%s %d %d %s %h %h %h", key, a, b, word, hex_a, hex_b, hex_c);
@@ -323,7 +335,8 @@ module amethyst_str_tb;
     end
     $fclose(fd);
 
-    case_words             = word_base + words;
+    part_stream_end[part]  = word_base + words;
+    case_words             = word_base + ((run_words > words) ? run_words : words);
     part_word[part + 1]    = case_words;
     part_reset[part + 1]   = reset_total;
     part_ring[part + 1]    = ring_total;
@@ -460,7 +473,7 @@ module amethyst_str_tb;
       end
       wait (case_ready);
       for (int p = 0; p < part_total; p++) begin
-        $readmemh($sformatf("%sadc%0d.hex", part_dir[p], l), words, part_word[p], part_word[p + 1] - 1);
+        $readmemh($sformatf("%sadc%0d.hex", part_dir[p], l), words, part_word[p], part_stream_end[p] - 1);
         $readmemh($sformatf("%sexpect%0d.hex", part_dir[p], l), expected, expected_total);
         while (expected_total < MAX_EXPECT && expected[expected_total][119:117] == 3'b000) begin
           expected_total++;
@@ -492,7 +505,8 @@ module amethyst_str_tb;
           delay_left <= delay + 1;
           word_index <= index;
         end else if (index + 1 < part_word[stream_part + 1]) begin
-          word_out   <= words[index + 1];
+          // past the words of the case's stream, up to its run length, the lane carries zero words
+          word_out   <= (index + 1 < part_stream_end[stream_part]) ? words[index + 1] : '0;
           word_index <= index + 1;
           delay_left <= delay;
         end else begin
@@ -777,8 +791,9 @@ module amethyst_str_tb;
   end
 
   // register ring master
-  bit ring_busy  = 1'b0;
-  bit ring_abort = 1'b0;
+  bit     ring_busy          = 1'b0;
+  bit     ring_abort         = 1'b0;
+  longint access_taken_cycle = -1;
 
   // One access: the request frame, then the response frame. A ring reset abandons the access.
   // An access of the case's ring program notes the clock in which the top's node takes its last byte.
@@ -806,6 +821,9 @@ module amethyst_str_tb;
       ring_in_data  = request[i];
     end
     @(posedge ring_clk);
+    if (!ring_abort) begin
+      access_taken_cycle = cycle;
+    end
     if (program_index >= 0 && !ring_abort) begin
       ring_taken_cycle[program_index] = cycle;
     end
@@ -906,6 +924,10 @@ module amethyst_str_tb;
     if (!desc_valid) begin
       $display("note: no descriptor on the port when core reset %0d starts", e);
     end
+    assert_core_reset(e);
+  endtask
+
+  task automatic assert_core_reset(input int e);
     core_rst_n             = 1'b0;
     core_in_reset          = 1'b1;
     core_reset_started     = cycle;
@@ -990,6 +1012,18 @@ module amethyst_str_tb;
   // Converter resets sweep their release through the core clock cycle, a quarter per event.
   int adc_resets = 0;
 
+  // Waits until a random point inside core clock target, clear of both edges.
+  task automatic fall_in_cycle(input longint target, input string what);
+    do begin
+      @(posedge core_clk);
+      #(0.1 * period_ns);
+    end while (cycle < target);
+    if (cycle != target) begin
+      fail($sformatf("%s is due in cycle %0d, which has passed", what, target));
+    end
+    #(random_fraction() * 0.8 * period_ns);
+  endtask
+
   // A timed reset falls inside the given clock after its burst's first output word, clear of both
   // core edges, so the words that the lane loses are known to the clock and the burst is checked
   // in full on every lane.
@@ -1001,14 +1035,7 @@ module amethyst_str_tb;
       @(posedge core_clk);
     end
     target = burst_output_cycle[burst] + longint'(reset_clocks[e]);
-    do begin
-      @(posedge core_clk);
-      #(0.1 * period_ns);
-    end while (cycle < target);
-    if (cycle != target) begin
-      fail($sformatf("converter reset %0d is due in cycle %0d, which has passed", e, target));
-    end
-    #(random_fraction() * 0.8 * period_ns);
+    fall_in_cycle(target, $sformatf("converter reset %0d", e));
   endtask
 
   task automatic adc_reset_event(input int e, input int lane);
@@ -1123,6 +1150,52 @@ module amethyst_str_tb;
     join
   endtask
 
+  // A table reset lands in a table access. The bench writes 0x01 to TBL_CMD, which starts an entry
+  // write, and core_rst_n falls inside the given core clock after the ring edge at which the top's
+  // node takes the write's last byte, clear of both core edges. The node strobes the write four core
+  // edges after that ring edge and keeps TBL_CMD's busy bit set until the table access has ended, so
+  // a sweep of these resets over the clocks from before the strobe to after the acknowledge also
+  // resets the core while the busy bit is set. The ring side is not reset, so the write must be
+  // answered with 0x00, the access being carried out again after the release where the reset cut
+  // it, and node 0 must then answer a read of LANE_THR with its reset value. No descriptor may be
+  // left to send, since the reset does not wait for one on the port.
+  localparam logic [7:0] TBL_CMD_ADDR = 8'h55;
+
+  task automatic table_reset_event(input int e);
+    logic [7:0] answer;
+    bit         done;
+    longint     target;
+    if (desc_next < part_end_burst() || desc_valid) begin
+      fail("a table reset comes before the case's last descriptor has been sent");
+    end
+    if (reset_clocks[e] < 1) begin
+      fail("a table reset falls in the 1st core clock after the ring edge or later");
+    end
+    wait (!ring_busy && !ring_in_reset);
+    ring_busy          = 1'b1;
+    access_taken_cycle = -1;
+    fork
+      ring_access(0, 1'b1, TBL_CMD_ADDR, 8'h01, answer, done);
+      begin
+        wait (access_taken_cycle >= 0);
+        target = access_taken_cycle + longint'(reset_clocks[e]);
+        fall_in_cycle(target, $sformatf("table reset %0d", e));
+        assert_core_reset(e);
+        repeat (CORE_RESET_CLOCKS) @(posedge core_clk);
+        release_core();
+        end_core_reset(e);
+      end
+    join
+    ring_busy = 1'b0;
+    if (!done) begin
+      fail($sformatf("the TBL_CMD write of table reset %0d got no response", e));
+    end
+    if (answer != 8'h00) begin
+      fail($sformatf("the TBL_CMD write of table reset %0d was answered with %h, expected 00", e, answer));
+    end
+    ring_checked(0, 1'b0, 8'h01, 8'h00, LANE_THR_RESET, 1'b1);
+  endtask
+
   // reset schedule of the case
   int resets_finished = 0;
 
@@ -1151,6 +1224,7 @@ module amethyst_str_tb;
         "adc2":  adc_reset_event(e, 2);
         "adc3":  adc_reset_event(e, 3);
         "ring":  ring_reset_event(e);
+        "table": table_reset_event(e);
         "all":   all_reset_event(e);
         default: fail({"unknown reset kind ", reset_kind[e]});
       endcase
