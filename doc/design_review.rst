@@ -26,7 +26,7 @@ runs are those of the testbench document, and a test marked planned does not exi
        the 8 words for good, because the clocks are mesochronous.
      - On ``fifo_start`` each lane loads its read pointer from its own synchronized write pointer
        and then reads every clock. The offset is 1 word (corrected in S1).
-     - Bench ``+test=phases`` (forwarded clocks near 0, 0.5 and 1 cycle, every symbol compared).
+     - Bench case ``phases`` (forwarded clocks near 0, 0.5 and 1 cycle, every symbol compared).
        Occupancy itself is not observed at the ports.
    * - R2
      - Lanes start a word apart
@@ -36,7 +36,7 @@ runs are those of the testbench document, and a test marked planned does not exi
        12 symbols apart.
      - The correlator measures each lane's preamble peak, and ``lane_skew`` (-1, 0, +1) moves that
        lane's read address once.
-     - Bench ``+test=phases`` (one lane's stream one word late, every burst after the alignment
+     - Bench case ``phases`` (one lane's stream one word late, every burst after the alignment
        burst aligned).
    * - R3
      - Phase drifts out of the window
@@ -164,7 +164,7 @@ runs are those of the testbench document, and a test marked planned does not exi
        overruns it.
      - The read pointer is loaded with the synchronized write pointer less 1. Occupancy is then 4
        or 5 words, and 3 to 6 with the lane skew.
-     - Bench ``+test=phases``. Occupancy is not observed at the ports, so a start off by one word
+     - Bench case ``phases``. Occupancy is not observed at the ports, so a start off by one word
        shows only when it loses or repeats a word.
    * - S2
      - Correction across a word boundary
@@ -181,7 +181,7 @@ runs are those of the testbench document, and a test marked planned does not exi
        word edge into a one-word skew.
      - Full positions (24 word + sample) are recorded, and their difference is rounded to whole
        words.
-     - Bench ``+test=phases`` (lane 1 realigned by a burst whose lane 1 peak is sample 23 of the
+     - Bench case ``phases`` (lane 1 realigned by a burst whose lane 1 peak is sample 23 of the
        word before the start word, ``LANE_SKEW`` read back, every later burst compared) and
        ``+test=replay``.
    * - S4
@@ -192,7 +192,7 @@ runs are those of the testbench document, and a test marked planned does not exi
      - A burst detected while any lane is unaligned is an alignment burst. It sets the skew from
        its cycle F + 12, inside its own payload, and is not forwarded, so no forwarded burst sees
        the jump.
-     - Bench ``+test=phases`` (the alignment burst is not forwarded, every later burst aligned).
+     - Bench case ``phases`` (the alignment burst is not forwarded, every later burst aligned).
    * - S5
      - Ring response meets a forwarded frame
      - moderate

@@ -14,11 +14,11 @@ Figures come from the runs named in `runs/runs.csv` and the run records beside i
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| bench, 12 runs | BENCH PASS | bench check 20 of 20 items at the top (also with the cases of commit e49a57c, which read `ALIGN_COUNT` after a core reset; mutants and coverage unchanged there, `tb/README.rst`; 12 of 12 runs at both levels in release 1.0) | top_route_16 sign-off; `--only bench,mutants` and `--only coverage` on e49a57c | met |
+| bench, 12 runs | BENCH PASS | 20 of 20 items at the top and 17 of 17 at the lane with the bench and cases of commit b3b881d, 4,474 to 44,891 cycles a run, among them `reset_values`, which reads every register with a stated reset value after a core reset that follows a change of its value and resets the core in each clock of a table access (`tb/README.rst`); the sign-offs of runs top_route_16 and lane_route_7 ran the bench before that case (20 of 20 items there), release 1.0 12 of 12 runs at both levels | `--only bench,mutants` and `--only coverage` (top), `--only design,bench` and `--only mutants` (lane), each on b3b881d | met |
 | valid symbols per lane per 1000 clocks | 11,990 to 12,010 | 12,000 | top_route_16 sign-off | met |
-| mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 14 of 20 (70%) | top_route_16 sign-off | met |
-| mutants, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane_route_4 sign-off | met |
-| coverage, top, lines and branches | 90% | 96.7%, 95.5% | top_route_16 sign-off | met |
+| mutants, top (all, control) | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 15 of 20 (75%); 14 of 20 in the top_route_16 sign-off, before `reset_values` | `--only bench,mutants` on b3b881d | met |
+| mutants, lane (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `--only mutants` on b3b881d | met |
+| coverage, top, lines and branches | 90% | 96.7%, 95.5% (the same in the top_route_16 sign-off) | `--only coverage` on b3b881d | met |
 | lane whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, with `--record` (the first sign-off of the run failed only `record`: the D false path of the scan SDC moves the timed and excepted endpoint counts) | lane_route_7 | met |
 | lane setup slack, SS / TT / FF | 0 | +15.4, +134.0, +192.0 ps (func) | lane_route_7 sign-off | met |
 | lane hold slack, func / scan, worst corner | 0 | +9.7 ps, +9.7 ps (FF) | lane_route_7 sign-off | met |
@@ -52,9 +52,9 @@ Run records: `runs/top_route_16.rst` (the signed-off top), `runs/lane_route_4.rs
 
 ## What is closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench (`tb/`, 12 runs, among them `desc_lead` and `max_len_cut` for the burst-control fixes, which also read `ALIGN_COUNT` and `MISS_COUNT` after the reset between chained cases, so a status counter that keeps its count through a core reset fails the run), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), the whole sign-off of both levels on the present RTL and SDCs (runs lane_route_7 and top_route_16), with flat timing across the hierarchy, the core clock's flat skew and R14 met on the top, and release 1.0's sign-off of both levels. The scan SDCs clock every register in shift; the scan flops' D inputs are false paths in shift, proved from the kit's Liberty by `make scan-d-proof`, which CI runs. The integration notes give the port reference register of each clock with its arrival (`doc/integration.rst`, I/O timing).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench (`tb/`, 12 runs, among them `desc_lead` and `max_len_cut` for the burst-control fixes, and `reset_values`, which reads every register of every node with a stated reset value, and two ONU table entries, after a core reset that follows a change of its value, and resets the core in each clock of a table access, so a register of the register tables that keeps its value through a core reset fails the run), constraints for both modes at both levels, the flow from synthesis to GDS at both levels (`flow/`), the whole sign-off of both levels on the present RTL and SDCs (runs lane_route_7 and top_route_16), with flat timing across the hierarchy, the core clock's flat skew and R14 met on the top, and release 1.0's sign-off of both levels. The scan SDCs clock every register in shift; the scan flops' D inputs are false paths in shift, proved from the kit's Liberty by `make scan-d-proof`, which CI runs. The integration notes give the port reference register of each clock with its arrival (`doc/integration.rst`, I/O timing).
 
-Open, in `signoff/pending` with its figure and cause: the idle power with a search window open (`power_ratio_top`: 24.1% against 20% in run top_route_16, 24.3% in release 1.0; two further attempts are kept on branch `idle-power-next`, not laid out). Known weaknesses: the lane's timing views give each input a scalar setup and hold constraint made at an ideal edge and no transition limit, so the top's sign-off and repair see neither a slow edge at a lane pin nor its cost (flat timing does, and the top's tree stage repeats every lane input over 80 ps at SS); the views also under-state the hold need at the lanes' scan inputs (flat scan hold -1.2 ps at FF in run top_route_15 where the top's sign-off kept 9.6 ps; the tree stage now puts a hold cell on each scan input port that drives a lane directly); scan capture cycles across the converter-to-core domains are not timed by any mode; the top's scan flush ran on run top_route_16's first final database, before its VT stage was run again to make two clock leaf buffers SLVT.
+Open, in `signoff/pending` with its figure and cause: the idle power with a search window open (`power_ratio_top`: 24.1% against 20% in run top_route_16, 24.3% in release 1.0; two further attempts are kept on branch `idle-power-next`, not laid out). Known weaknesses: the lane's timing views give each input a scalar setup and hold constraint made at an ideal edge and no transition limit, so the top's sign-off and repair see neither a slow edge at a lane pin nor its cost (flat timing does, and the top's tree stage repeats every lane input over 80 ps at SS); the views also under-state the hold need at the lanes' scan inputs (flat scan hold -1.2 ps at FF in run top_route_15 where the top's sign-off kept 9.6 ps; the tree stage now puts a hold cell on each scan input port that drives a lane directly); scan capture cycles across the converter-to-core domains are not timed by any mode; 148 of the RTL's 184 reset lines, each made an empty statement on its own, leave every bench run passing: four of them, behind `LANE_STATE`, `LANE_SKEW` and the table request, change no output, and the others, in flops that no register shows, have not been traced (`tb/README.rst`, Lost resets); the top's scan flush ran on run top_route_16's first final database, before its VT stage was run again to make two clock leaf buffers SLVT.
 
 Hand-off: `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and `make manifest` lists them with their md5 (last run on runs lane_route_4 and top_route_7 at commit 7f16ac4: 15 files; not yet run on runs lane_route_7 and top_route_16). `doc/integration.rst` holds the integration notes; `doc/clock_table.rst` is generated by `make clock-table` and `doc/hold_closure.rst` by `make hold-report`, both generated from runs lane_route_7 and top_route_16, which give SIGNOFF PASS, under the present scan SDC (0 registers without a rising edge in shift at each level).
 
