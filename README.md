@@ -79,7 +79,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 - `scripts/check_floorplan.tcl`, which holds the placed lane and the flow's settings to the floorplan and scan targets.
 - `make scan-d-proof`, which proves from every SEQ Liberty file of the flow that an SDFH flop never captures D with SE at 1 (the reason for the scan SDCs' false path to D), and fails on the bad cells in `tests/cases/scan_d_proof`.
 
-A clean clone passed in 17 minutes 54 seconds at commit 8017fcb with the machine otherwise idle, in 17 minutes 48 seconds at commit 971934a with the machine otherwise idle, in 18 minutes 47 seconds at commit 989ae95 while the top's hold report and power ratio shared the machine, in 14 minutes 18 seconds at commit a0bcefc and in 19 minutes 9 seconds at commit 6a6da0d while the top's ECO (runs top_route_15 and top_route_14) shared the machine, in 17 minutes 47 seconds at commit 8d4baa0 while run top_route_12 did, and in 14 minutes 42 seconds at commit 7f16ac4 with the machine otherwise idle. `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
+A clean clone passed in 17 minutes 32 seconds at commit 918dd45 with the machine otherwise idle, in 17 minutes 54 seconds at commit 8017fcb with the machine otherwise idle, in 17 minutes 48 seconds at commit 971934a with the machine otherwise idle, in 18 minutes 47 seconds at commit 989ae95 while the top's hold report and power ratio shared the machine, in 14 minutes 18 seconds at commit a0bcefc and in 19 minutes 9 seconds at commit 6a6da0d while the top's ECO (runs top_route_15 and top_route_14) shared the machine, in 17 minutes 47 seconds at commit 8d4baa0 while run top_route_12 did, and in 14 minutes 42 seconds at commit 7f16ac4 with the machine otherwise idle. `make` redoes a stage only when the content of one of its inputs changes (md5 stamps under `build/stamps`). `make signoff` builds both levels to GDS, runs the whole sign-off of each and the target scripts (`make -k targets`), and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
 
 Tools the project needs, all on the `chip` machine: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout, and Python 3.11 with numpy for the model.
 
